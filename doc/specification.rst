@@ -1,0 +1,270 @@
+Larch-HDRC specification
+========================
+
+Larch-HDRC takes four dual-gain pixels a cycle from the sensor receiver, removes the black level of each column, applies per-column gains, fuses high and low gain into one 12-bit log-encoded value per pixel, predicts and quantizes every pixel, and packs length-limited Golomb-Rice codes into 128-bit words for the frame writer. It is one flat block in IHP SG13G2 with fifteen SRAM macros, clocked at 100 MHz, with an AXI4-Lite control port at 50 MHz. The ports, registers and the coded stream are given in the interface description. This document gives the processing, bit-exact, and the plan of the implementation.
+
+A 4,096-pixel line takes 1,024 cycles, and with at least 32 cycles of blanking the block sustains one line every 1,056 cycles, which covers 4096 x 2176 pixels at 40 frames a second (94.0 MHz of the 100 MHz clock).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func, capture, mbist
+     - shift
+     - Domain
+   * - ``clk``
+     - 10 ns
+     - 40 ns
+     - Pixel pipeline, memories, BIST, core registers
+   * - ``axi_clk``
+     - 20 ns
+     - 40 ns
+     - AXI slave and configuration registers
+
+``axi_clk`` is divided from ``clk`` at the chip level and rises with every second ``clk`` edge, so paths between the domains are timed as synchronous paths, and the clock tree balances the two trees against each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``mbist_en``
+   * - ``func``
+     - 0
+     - 0
+     - 0
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+   * - ``capture``
+     - 0
+     - 1
+     - 0
+   * - ``mbist``
+     - 0
+     - 0
+     - 1
+
+Each reset port enters a two-flop synchronizer in its own domain (``hdrc_reset_sync``), whose output is the domain's reset request. The request blocks the crossings into and out of the domain at once, and the domain's own reset is asserted from a flop two cycles later, so neither domain ever sees an untimed change from the other. This is why both clocks must run during a reset. The interface description, section Resets, gives what each reset does at the ports. In test mode each synchronizer is bypassed and the flops take the port directly, so the tester controls reset.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work
+   * - P0
+     - ``hdrc_rx``
+     - Pixel registers at the south pins, column group, line and frame state
+   * - P1
+     - ``hdrc_black``, ``hdrc_gain``
+     - Offset and gain reads, addressed from the registered P0 valid and group
+   * - P2
+     - ``hdrc_black``, ``hdrc_gain``
+     - Read data captured in flops at the macro pins
+   * - P3
+     - ``hdrc_black``
+     - Offset subtraction and, in OB lines, the IIR update
+   * - P4, P5
+     - ``hdrc_fusion_lane``
+     - Column gain multiply; IIR write-back on port B in P4
+   * - P6, P7
+     - ``hdrc_fusion_lane``
+     - Low-gain scaling by the ratio; blend weight; overlap sums in ``hdrc_ratio``
+   * - P8, P9
+     - ``hdrc_fusion_lane``
+     - Blend
+   * - P10, P11
+     - ``hdrc_fusion_lane``, ``hdrc_line_store``
+     - Log encode; line-above words read and captured
+   * - P12
+     - ``hdrc_coder_lane``
+     - Prediction, quantization and reconstruction in one cycle, fed back to the same lane
+   * - P13, P14
+     - ``hdrc_coder_lane``
+     - Residual mapping, Rice parameter, code and length; line-store write
+   * - P15
+     - ``hdrc_rate_ctrl``
+     - Line bit count
+   * - P16 to P19
+     - ``hdrc_packer``, ``hdrc_out_fifo``
+     - Word packing, header and trailer, FIFO write
+
+Every stage carries a valid bit, the column group, and the line's flags (OB, restart, first and last group, line index, end of frame), so a unit never looks back at the input flags.
+
+Processing
+----------
+
+All arithmetic below is on unsigned integers unless marked signed. ``>>`` is a shift towards minus infinity, ``clamp(x, a, b)`` limits x to the range a to b, and ``bitlength(x)`` is the number of bits of x without leading zeros (0 for x = 0). Every configuration value is the shadow copy loaded at the frame start. Lane L at column group g holds column c = 4g + L, with the high-gain sample ``sh`` and the low-gain sample ``sl``.
+
+Black level
+~~~~~~~~~~~
+
+Offsets are kept per column and gain in 12.4 format, the high-gain offset in bits 15:0 and the low-gain offset in bits 31:16 of the word at address g of lane L's offset macro. The core counts the column groups whose offsets have been loaded (``loaded``, 0 to 1,024), cleared by a core reset. Within a line ``loaded`` holds the value that it had when the line started.
+
+For each gain, with S = sample << 4 and o the stored offset:
+
+- The effective offset is o when g < ``loaded``, else 0.
+- The corrected value is d = clamp(S - effective offset, 0, 65535), in 12.4.
+- In an OB line the stored offset is replaced by o + ((S - o) >> ``IIR_SHIFT``) (the difference signed) when g < ``loaded``, and by S otherwise.
+- At the end of an OB line, ``loaded`` becomes the larger of ``loaded`` and the line's number of groups.
+
+The subtraction in an OB line uses the offset from before that line's update.
+
+Column gain
+~~~~~~~~~~~
+
+The coefficient a of column c and one gain is the low ``COEF_WIDTH`` bits of field L of the word at address g in that gain's table, with ``COEF_WIDTH`` - 2 fraction bits. While ``CTRL.GAIN_ENABLE`` is low, a = 1 << (``COEF_WIDTH`` - 2). Then, for each gain,
+
+    v = min(65535, (d * a + (1 << (COEF_WIDTH - 3))) >> (COEF_WIDTH - 2))
+
+giving ``vh`` and ``vl`` in 12.4. ``COEF_WIDTH`` is a synthesis parameter of 14 (accepted range 10 to 16).
+
+Gain ratio
+~~~~~~~~~~
+
+In every non-OB line of a processed frame, each pixel with ``OVERLAP_LOW`` <= ``vh`` <= ``OVERLAP_HIGH`` adds one to a count N and its ``vh`` and ``vl`` to the sums H and Lo (counters of 24 and 40 bits, saturating). At the end of the frame the quotient Q = min(65535, (H << 11) / Lo), rounded down, is formed by a sequential divider. When N >= ``RATIO_COUNT`` and ``RATIO_MIN`` <= Q <= ``RATIO_MAX``, Q becomes the ratio R and ``STATUS.RATIO_VALID`` is set; otherwise R is kept and ``STATUS.RATIO_REJECTED`` is set. A quotient with Lo = 0 is rejected. The sums are cleared at each frame start. R applies to every pixel of the next frame. Until an estimate has been accepted since the core reset, R is ``RATIO_INIT``.
+
+Fusion
+~~~~~~
+
+Low-gain scaling, weight and blend, with ``vs`` and ``f`` in 16.4:
+
+    vs = min(2^20 - 1, (vl * R + 1024) >> 11)
+
+    w = clamp((vh - BLEND_START) >> BLEND_SHIFT, 0, 256), the difference signed
+
+    f = (vh * (256 - w) + vs * w + 128) >> 8
+
+Log encoding to 12 bits:
+
+- f < 256: y = f.
+- Otherwise, with e = bitlength(f) - 1 (8 to 19): y = ((e - 7) << 8) + ((f >> (e - 8)) & 255).
+
+y lies in 0 to 3,327 and is continuous and monotonic in f.
+
+Prediction and quantization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A line is coded with the step exponent q (0 to 7) that rate control gives it and a restart flag. Restart is set for lines 0 and 1 of a frame and for the two lines that follow a truncated or dropped line of the same frame (interface description, section Output FIFO overflow).
+
+The line store keeps, for every column, the reconstruction (12 bits) and the magnitude class (4 bits) of the line two above, that is the previous line of the same colour, together with that line's number of groups ``len2``. The line above is usable at group g when the line is not a restart line and g < ``len2``. For lane L at group g, a is the lane's reconstruction at group g - 1 of this line, b the reconstruction above at g, and c the reconstruction above at g - 1.
+
+- g = 0: the prediction is b if the line above is usable, else 2,048.
+- g > 0 and the line above not usable at g: the prediction is a.
+- Otherwise the median edge detector: min(a, b) if c >= max(a, b), max(a, b) if c <= min(a, b), else a + b - c.
+
+With h = (1 << q) >> 1, the residual index and the reconstruction are
+
+    r = (y + h - prediction) >> q, signed
+
+    x = clamp(prediction + (r << q), 0, 4095)
+
+and x is this pixel's reconstruction, used as a for the next group and stored in the line store. The mapped residual is m = 2r for r >= 0 and -2r - 1 for r < 0 (0 to 8,191), and the pixel's magnitude class is bitlength(m).
+
+Rice parameter
+~~~~~~~~~~~~~~
+
+The context of lane L at group g is the class ``cl`` of the lane's pixel at g - 1 of this line (2 at g = 0) and the class ``cu`` of the pixel above at g when the line above is usable there, else ``cu`` = ``cl``. The Rice parameter is k = (``cl`` + ``cu`` + 1) >> 1, from 0 to 13. The code of m with k is given in the interface description, section Codes. The context is reset at the start of every line, so a decoder needs no state from a line that it did not receive.
+
+Rate control
+~~~~~~~~~~~~
+
+The line bit count B is the sum of the code lengths of the line. A signed bucket, cleared at each frame start, adds B - ``LINE_BUDGET`` at the end of every line and saturates at 25 bits. With T = ``RATE_THRESHOLD``, let s(x) be +1 for x > T, -1 for x < -T and 0 otherwise.
+
+A band is four lines: band b holds lines 4b to 4b + 3 of a frame. The band statistics of a frame are written at the end of each band's last line, or at the end of the frame: bits 23:0 hold the band's bit count (saturating) and bits 26:24 the step of its last line. Two tables alternate, one written by the current frame and one read from the previous frame, and the core records how many bands the previous frame wrote. Lines beyond 4,095 write no statistics.
+
+The step of line 0 is the previous frame's step of band 0 when that band was written, else ``DEFAULT_STEP``. The step of line n + 1 of a frame is
+
+- clamp(p + s(P - 4 x ``LINE_BUDGET``) + s(bucket), 0, 7) when n + 1 starts band b and the previous frame wrote band b, with p and P that band's step and bit count,
+- clamp(q + s(bucket), 0, 7) otherwise, with q the step of line n,
+
+using the bucket after line n. The first frame after a core reset has no previous frame. The new step must be in effect no more than 24 cycles after the last pixel of line n enters P0, so the next line's first pixel, which reaches P12 at least 45 cycles later, always sees it.
+
+Packing
+~~~~~~~
+
+Codes, headers, trailers, markers and the overflow rules are given in the interface description, section Coded output. The line index counts lines from 0 at each frame start and the frame count counts processed frames from 0 after a core reset.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - BIST bit
+     - Use
+     - Macro
+     - Instance
+   * - 0 to 3
+     - Column offsets, lanes 0 to 3
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - ``u_black/u_offset_ram_0`` to ``_3``
+   * - 4, 5
+     - Column gains, high and low gain
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - ``u_gain/u_gain_ram_hg``, ``u_gain_ram_lg``
+   * - 6 to 8
+     - Reconstructed lines
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - ``u_line_store/u_line_ram_0`` to ``_2``
+   * - 9 to 12
+     - Output FIFO, bits 31:0 to 127:96
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - ``u_out_fifo/u_fifo_ram_0`` to ``_3``
+   * - 13, 14
+     - Band statistics
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - ``u_rate_ctrl/u_stats_ram_0``, ``_1``
+
+Each macro sits behind a wrapper (``hdrc_sram_*``) that also selects between the functional and the BIST ports. Line n is written to line macro n mod 3 while line n - 2 is read from macro (n + 1) mod 3, counting lines from the frame start. The two-port offset macros read on port A in P1 and write back on port B in P4, never at the same address in one cycle. The FIFO writes on port B and reads on port A. ``A_DLY`` and ``B_DLY`` are tied high.
+
+Clock to read data is up to 7.55 ns at the slow corner (two-port 1024x32), so every read is captured by a flop at the macro pins with no logic before it, and the macros are clocked from an early branch of the tree that leads their capture flops by at least 0.8 ns after OCV.
+
+No macro word is used before it is written. Offsets beyond ``loaded`` are not read into the datapath, column gains are not applied before ``CTRL.GAIN_ENABLE`` is set, the line above is not used in restart lines or beyond ``len2``, and band statistics are read only for bands that the previous frame wrote.
+
+Memory BIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on every macro in parallel, one operation a cycle, through the BIST ports. Two-port macros are written through port B and read through port A, as in function. The 512-word macros take part only in the lower half of the address sequence. The kit allows no access in the cycle before or after ``BIST_EN`` changes, so the sequencer drops every enable, waits a cycle, switches ``BIST_EN`` and waits another cycle, on entry and on exit.
+
+Test
+----
+
+Every flop is a scan flop. There are eight chains: ``scan_in[0]`` to ``scan_in[6]`` on ``clk``, balanced within 10%, and ``scan_in[7]`` on ``axi_clk``. They are stitched by placement order after global placement, and none ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind ``hdrc_clock_gate``, with the test enable driven by ``scan_en``. Each gate's enable comes from the valid bits of the stages that it clocks, so a lane keeps running until its last pixel has left. The gated groups are the fusion lanes, the coder lanes, the offset IIR write path (open until three cycles after the last OB pixel), the register banks (by write enable) and the BIST sequencer.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Setup
+     - 10 ns at slow 1.08 V 125 C with 5% OCV and 0.3 ns uncertainty, so about 8.5 ns of logic and wire a stage
+   * - Hold
+     - Slow and fast corners, every mode, 0.05 ns uncertainty
+   * - SRAM read
+     - 7.55 ns x 1.05 + 0.3 ns + flop setup is 8.6 ns, so capture within about 300 um with the macro clock at least 0.8 ns early
+   * - Pixel input
+     - 4.0 ns outside, so the P0 flops sit at the south pins
+   * - Coded output
+     - 4.5 ns outside, so the outputs leave flops at the south pins
+   * - AXI
+     - 10 ns outside each way on a 20 ns clock
+   * - Prediction loop
+     - Two comparisons, a 13-bit add, the quantization mask and a clip in one 10 ns cycle; everything that does not depend on the fed-back value is computed in P11
+   * - Rate turnaround
+     - New step in effect at most 24 cycles after a line's last pixel enters P0
+   * - Throughput
+     - 1,024 cycles a line plus 32 blanking cycles sustained
+   * - Static IR drop
+     - 2% a rail at 1.25 times peak power, so 1.6% (19.2 mV at 1.20 V) at peak
+   * - Current density
+     - 70% of the LEF DC limit at 1.25 times peak, so 56% at peak
