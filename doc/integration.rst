@@ -1,0 +1,55 @@
+Integration notes
+=================
+
+Larch-HDRC is delivered as one hard block with its GDS, LEF, Liberty timing views for the slow, typical and fast corners, the final netlist and the SDC of each mode. This page lists what the chip level must provide and what it can rely on.
+
+Clocks and resets
+-----------------
+
+``clk`` comes from the sensor receiver at 100 MHz. ``axi_clk`` must be divided from the same source at the chip level so that it rises with every second ``clk`` edge, because the paths between the two domains are timed as synchronous paths. The chip-level tree must keep the two roots aligned within the skew that the block's clock tree reports at its ports. In scan shift both clocks run at 25 MHz.
+
+Both reset inputs are synchronized inside the block, so they may be driven asynchronously. The clocks must run while a reset is asserted: ``rst_n`` must stay low for at least 8 ``clk`` cycles and ``axi_rst_n`` for at least 4 ``axi_clk`` cycles. In test mode the synchronizers are bypassed.
+
+Pins
+----
+
+Every signal pin is on the die edge. The south edge carries, west to east, ``pix_data[0]`` to ``pix_data[95]``, ``pix_fv``, ``pix_lv``, ``pix_ob``, then ``cod_data[0]`` to ``cod_data[127]``, ``cod_valid``, ``cod_ready``, ``cod_eol`` and ``cod_eof``, in the order of the receiver and the frame writer. The AXI port, clocks, resets and test pins are on the north edge. Pin positions are given by the LEF view.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay
+     - Driver and load
+   * - ``pix_*``
+     - ``clk``
+     - 4.0 ns
+     - ``sg13g2_buf_4``
+   * - ``cod_*``
+     - ``clk``
+     - 4.5 ns each way
+     - ``sg13g2_buf_4``, 20 fF
+   * - ``axi_*``
+     - ``axi_clk``
+     - 10 ns each way
+     - ``sg13g2_buf_4``, 10 fF
+   * - resets, test and BIST pins
+     - ``clk``
+     - 5 ns
+     - ``sg13g2_buf_4``, 10 fF
+
+Power
+-----
+
+The block uses TopMetal1 as its top layer and leaves TopMetal2 to the chip. Each supply is fed from the chip's TopMetal2 grid at five landing pads on TopMetal1: three along the north edge at 1/6, 1/2 and 5/6 of the width, and two at mid-height at 1/3 and 2/3. None lies in the south third, where the chip's straps serve the receiver. The chip must place a TopMetal2 via array on each pad. The block's share of the IR-drop budget is 2% a rail at 1.25 times its peak power, and the chip's own drop adds to it.
+
+Software
+--------
+
+After reset, software loads the configuration registers, writes the column gains (high gain at 0x8000, low gain at 0xA000, two columns a word), sets ``CTRL.GAIN_ENABLE`` and then ``CTRL.ENABLE``. Configuration takes effect at the next frame start. A gain-table access waits for line blanking, so it is best done between frames.
+
+Memory BIST is started by raising ``mbist_en`` and is finished when ``mbist_done`` rises. Because March C- clears every macro, a core reset and a reload of the gain table must follow before the next frame.
