@@ -233,7 +233,7 @@ A marker word stands for lines that were dropped whole because the FIFO was full
    * - 31:28
      - Type, 3
    * - 63:32
-     - Number of lines dropped whole since the previous word of the stream
+     - Number of lines of the frame dropped whole since the previous word of the stream
    * - 127:64
      - Zero
 
@@ -255,7 +255,7 @@ The FIFO holds 512 words. It also keeps the position of every trailer and marker
 - A line's header is written only if ``free`` is at least 2, fewer than eight trailer and marker words are held, and no marker is pending. Otherwise the line is dropped whole: none of its words is written.
 - A data word is written only if ``free`` minus the reserved word is at least 1. Otherwise it and every later data word of the line are dropped, and the line's trailer has Truncated set.
 - The trailer of an open line is always written, into its reserved word.
-- When a line that is dropped whole is the last of its frame, a marker is pending. It is written into the first free word, before any later header, and lines that start while it is pending are dropped whole and counted in it.
+- When a line that is dropped whole is the last of its frame, a marker is pending. It is written into the first free word, before any later header. Lines that start while it is pending belong to the next frame and are dropped whole, and they are not counted in it.
 - Each truncated or dropped line adds one to ``LOST_LINES``, sets ``STATUS.OVERFLOW`` and, if enabled, raises ``axi_irq``.
 - The two lines that follow a truncated or dropped line in the same frame are coded with Restart set, so that a decoder never needs a line that it did not receive in full.
 
