@@ -139,6 +139,7 @@ module larch_hdrc #(
     .pix_lv      (pix_lv),
     .pix_ob      (pix_ob),
     .accept      (cfg_enable & ~axi_reset_request & ~core_stopped & ~core_reset_request),
+    .stop        (core_stopped),
     .frame_start (frame_start),
     .p0_tag      (p0_tag),
     .p0_data     (p0_data)
