@@ -25,16 +25,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 10, "target_ns": 10},
-    {"port": "axi_clk", "period_ns": 20, "target_ns": 20}
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 20,
+      "target_ns": 20
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "larch_hdrc_tb",
-    "files": ["tb/larch_hdrc_tb.sv"],
+    "files": [
+      "tb/larch_hdrc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -42,6 +64,7 @@
       "+test=frames",
       "+test=fullscale",
       "+test=overflow",
+      "+test=overflow_frames",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=regs",
@@ -59,7 +82,18 @@
     "RM_IHPSG13_1P_1024x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_line_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -269,14 +269,14 @@ The slave handles one transaction at a time. ``axi_awready`` and ``axi_wready`` 
 Responses:
 
 - An unmapped address gives DECERR. A write has no effect and a read returns zero.
-- An address on the core side (0x0100 to 0x01FF and the gain table) gives SLVERR with no effect, and a read returns zero, while the core is in reset or has been in memory BIST since its last reset. Configuration registers stay usable.
+- An address on the core side (0x0100 to 0x01FF and the gain table) gives SLVERR with no effect, and a read returns zero, while the core is in reset. The gain table also answers so while memory BIST is requested or has run since the last core reset, but the core registers stay readable then, so the BIST result can be read. Configuration registers stay usable in both cases.
 - A gain-table access waits for a cycle in which the pixel pipeline does not read the table, that is a cycle with no valid pixel in the first pipeline stage. During an active line this can take up to 1,024 ``clk`` cycles, and the response follows within 8 ``clk`` cycles of the slot.
 - If the core enters reset while a gain-table access waits, the access ends with SLVERR and has no effect.
 
 Registers
 ---------
 
-Configuration registers (0x0000 to 0x00FF) are in the AXI clock domain and are cleared by the AXI reset. The core copies all of them into a shadow set at each frame start, so a write takes effect from the next frame. Core registers (0x0100 to 0x01FF) are in the core domain and are cleared by the core reset. Reserved bits read as zero and ignore writes.
+Configuration registers (0x0000 to 0x00FF) are in the AXI clock domain and are cleared by the AXI reset. The core copies all of them into a shadow set at each frame start, so a write takes effect from the next frame. Core registers (0x0100 to 0x01FF) are in the core domain and are cleared by the core reset. Reserved bits read as zero and ignore writes. A write to a read-only register answers OKAY and has no effect, and a write of one to ``STATUS`` clears only bits 1:0.
 
 .. list-table::
    :header-rows: 1
@@ -377,7 +377,7 @@ Configuration registers (0x0000 to 0x00FF) are in the AXI clock domain and are c
      - unknown
      - Low-gain column gains, arranged as ``GAIN_HG``
 
-``axi_irq`` is high while any bit of ``STATUS`` bits 1:0 is set together with its bit in ``IRQ_ENABLE``. A coefficient holds ``COEF_WIDTH`` bits (14) in the low bits of its 16-bit field, with two integer bits. The upper field bits are stored and read back but not used.
+``axi_irq`` is high while any bit of ``STATUS`` bits 1:0 is set together with its bit in ``IRQ_ENABLE``. It follows a change of either register within 2 ``axi_clk`` cycles. A coefficient holds ``COEF_WIDTH`` bits (14) in the low bits of its 16-bit field, with two integer bits. The upper field bits are stored and read back but not used.
 
 Resets
 ------
@@ -401,7 +401,7 @@ Each reset is brought into its own clock domain through a two-stage synchronizer
      - Ready and valid outputs fall within 2 ``axi_clk`` cycles. Configuration registers are cleared within 3 ``axi_clk`` cycles. A transaction in progress is discarded
    * - ``axi_rst_n`` rises
      - No effect until the next frame start
-     - The slave accepts transfers 3 ``axi_clk`` cycles later
+     - The slave accepts transfers no more than 5 ``axi_clk`` cycles later
 
 In test mode (``test_mode`` high) the synchronizers are bypassed and the reset ports act directly and asynchronously.
 
