@@ -177,9 +177,10 @@ module hdrc_black
   // write-back path, clocked only around ob pixels
   assign write_gate_enable = (p2_tag.valid & p2_tag.ob) | write_enable;
 
+  // the gate stays open in reset, so the gated flops are cleared even without a reset edge
   hdrc_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (write_gate_enable),
+    .enable      (write_gate_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );

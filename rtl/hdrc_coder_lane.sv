@@ -96,9 +96,10 @@ module hdrc_coder_lane
                      | p13_tag.valid | p13_tag.frame_start | p13_tag.line_end | p13_tag.frame_end
                      | p14_tag.valid | p14_tag.frame_start | p14_tag.line_end | p14_tag.frame_end;
 
+  // the gate stays open in reset, so the gated flops are cleared even without a reset edge
   hdrc_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (gate_enable),
+    .enable      (gate_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );

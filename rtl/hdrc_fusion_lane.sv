@@ -50,9 +50,10 @@ module hdrc_fusion_lane
   assign stage_busy[8] = p11_tag.valid | p11_tag.frame_start | p11_tag.line_end | p11_tag.frame_end;
   assign lane_enable   = |stage_busy;
 
+  // the gate stays open in reset, so the gated flops are cleared even without a reset edge
   hdrc_clock_gate u_lane_gate (
     .clk         (clk),
-    .enable      (lane_enable),
+    .enable      (lane_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );

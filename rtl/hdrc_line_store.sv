@@ -170,10 +170,12 @@ module hdrc_line_store
   end
 
   // a read and a write never meet on one single-port macro
-  // !== keeps the unknown state before the first reset from firing it
+  // checked out of reset only, and !== lets an unknown state pass
   always @(posedge clk) begin
-    assert ((|(macro_write & read_select)) !== 1'b1)
-      else $error("line store read and write meet on one macro");
+    if (rst_n) begin
+      assert ((|(macro_write & read_select)) !== 1'b1)
+        else $error("line store read and write meet on one macro");
+    end
   end
 
 endmodule

@@ -41,6 +41,9 @@ module hdrc_out_fifo
   logic         marker_pending;
   logic [31:0]  dropped_count;
   logic [11:0]  dropped_line;
+  logic         next_pending;
+  logic [31:0]  next_count;
+  logic [11:0]  next_line;
 
   logic [8:0]   write_pointer;
   logic [8:0]   read_pointer;
@@ -110,6 +113,9 @@ module hdrc_out_fifo
       marker_pending <= 1'b0;
       dropped_count  <= 32'd0;
       dropped_line   <= 12'd0;
+      next_pending   <= 1'b0;
+      next_count     <= 32'd0;
+      next_line      <= 12'd0;
       line_closed    <= 1'b0;
       line_lost      <= 1'b0;
     end else if (stopped) begin
@@ -118,17 +124,24 @@ module hdrc_out_fifo
       truncated      <= 1'b0;
       marker_pending <= 1'b0;
       dropped_count  <= 32'd0;
+      next_pending   <= 1'b0;
+      next_count     <= 32'd0;
       line_closed    <= 1'b0;
       line_lost      <= 1'b0;
     end else begin
       line_closed <= 1'b0;
       line_lost   <= 1'b0;
 
+      // a line that starts while a marker is pending belongs to the next frame
       if (is_header) begin
         truncated <= 1'b0;
         if (header_accept) begin
           line_open     <= 1'b1;
           dropped_count <= 32'd0;
+        end else if (marker_pending) begin
+          line_dropped <= 1'b1;
+          next_count   <= next_count + 32'd1;
+          next_line    <= word_data[11:0];
         end else begin
           line_dropped  <= 1'b1;
           dropped_count <= dropped_count + 32'd1;
@@ -145,14 +158,20 @@ module hdrc_out_fifo
         line_dropped <= 1'b0;
         line_closed  <= 1'b1;
         line_lost    <= line_dropped | truncated;
-        if (line_dropped && word_eof) begin
+        if (line_dropped && word_eof && marker_pending) begin
+          next_pending <= 1'b1;
+        end else if (line_dropped && word_eof) begin
           marker_pending <= 1'b1;
         end
       end
 
+      // the next frame's drops carry over into the following marker
       if (marker_write) begin
-        marker_pending <= 1'b0;
-        dropped_count  <= 32'd0;
+        marker_pending <= next_pending;
+        dropped_count  <= next_count;
+        dropped_line   <= next_line;
+        next_pending   <= 1'b0;
+        next_count     <= 32'd0;
       end
     end
   end

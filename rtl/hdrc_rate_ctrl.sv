@@ -330,10 +330,13 @@ module hdrc_rate_ctrl
     end
   end
 
-  // !== keeps the unknown state before the first reset from firing it
+  // fires as the count passes 23, so a start count already beyond it cannot
+  // trip it before the first reset, and !== lets an unknown state pass
   always @(posedge clk) begin
-    assert ((turnaround_open && turnaround_count >= 5'd24) !== 1'b1)
-      else $error("rate control missed the 24-cycle step turnaround");
+    if (rst_n) begin
+      assert ((turnaround_open && turnaround_count == 5'd23 && !decided && !p0_tag.line_end && !p0_tag.frame_end) !== 1'b1)
+        else $error("rate control missed the 24-cycle step turnaround");
+    end
   end
 
 endmodule

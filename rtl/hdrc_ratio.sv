@@ -17,11 +17,29 @@ module hdrc_ratio
   output logic        ratio_rejected
 );
 
+  // lane values are registered beside the ratio unit, since they come from across the band
+  tag_t        sample_tag;
+  logic [63:0] sample_hg;
+  logic [63:0] sample_lg;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_tag <= '0;
+    end else begin
+      sample_tag <= p5_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sample_hg <= p5_hg;
+    sample_lg <= p5_lg;
+  end
+
   logic unused_tag;
 
-  assign unused_tag = ^{p5_tag.first, p5_tag.group, p5_tag.line, p5_tag.line_end, p5_tag.groups};
+  assign unused_tag = ^{sample_tag.first, sample_tag.group, sample_tag.line, sample_tag.line_end, sample_tag.groups};
 
-  // p6: overlap pixels summed over the four lanes
+  // overlap pixels summed over the four lanes
   logic [3:0]  in_band;
   logic [17:0] lane_hg [4];
   logic [17:0] lane_lg [4];
@@ -31,9 +49,9 @@ module hdrc_ratio
   logic        p6_clear;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    assign in_band[lane]  = p5_tag.valid & ~p5_tag.ob & (p5_hg[16*lane +: 16] >= overlap_low) & (p5_hg[16*lane +: 16] <= overlap_high);
-    assign lane_hg[lane] = in_band[lane] ? {2'b0, p5_hg[16*lane +: 16]} : 18'd0;
-    assign lane_lg[lane] = in_band[lane] ? {2'b0, p5_lg[16*lane +: 16]} : 18'd0;
+    assign in_band[lane]  = sample_tag.valid & ~sample_tag.ob & (sample_hg[16*lane +: 16] >= overlap_low) & (sample_hg[16*lane +: 16] <= overlap_high);
+    assign lane_hg[lane] = in_band[lane] ? {2'b0, sample_hg[16*lane +: 16]} : 18'd0;
+    assign lane_lg[lane] = in_band[lane] ? {2'b0, sample_lg[16*lane +: 16]} : 18'd0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -46,11 +64,11 @@ module hdrc_ratio
       p6_count <= 3'(in_band[0]) + 3'(in_band[1]) + 3'(in_band[2]) + 3'(in_band[3]);
       p6_hg    <= lane_hg[0] + lane_hg[1] + lane_hg[2] + lane_hg[3];
       p6_lg    <= lane_lg[0] + lane_lg[1] + lane_lg[2] + lane_lg[3];
-      p6_clear <= p5_tag.frame_start;
+      p6_clear <= sample_tag.frame_start;
     end
   end
 
-  // p7: frame sums, the upper halves take the carry a cycle later
+  // frame sums, the upper halves take the carry a cycle later
   logic [23:0] count;
   logic        count_full;
   logic [19:0] hg_low;
@@ -131,12 +149,12 @@ module hdrc_ratio
       frame_ratio_min  <= 16'd0;
       frame_ratio_max  <= 16'd0;
     end else begin
-      if ((p5_tag.frame_start || settings_pending) && !busy) begin
+      if ((sample_tag.frame_start || settings_pending) && !busy) begin
         frame_min_count <= min_count;
         frame_ratio_min <= ratio_min;
         frame_ratio_max <= ratio_max;
       end
-      settings_pending <= (p5_tag.frame_start | settings_pending) & busy;
+      settings_pending <= (sample_tag.frame_start | settings_pending) & busy;
     end
   end
 
@@ -162,7 +180,7 @@ module hdrc_ratio
       busy  <= 1'b0;
       steps <= 5'd0;
     end else begin
-      if (p5_tag.frame_end && !busy) begin
+      if (sample_tag.frame_end && !busy) begin
         busy  <= 1'b1;
         steps <= 5'd16;
       end else if (finish) begin
@@ -174,7 +192,7 @@ module hdrc_ratio
   end
 
   always_ff @(posedge clk) begin
-    if (p5_tag.frame_end && !busy) begin
+    if (sample_tag.frame_end && !busy) begin
       divisor      <= sum_lg;
       remainder    <= {5'b0, sum_hg[39:5]};
       dividend_low <= sum_hg[4:0];
@@ -216,7 +234,15 @@ module hdrc_ratio
     end
   end
 
-  assign ratio       = accepted ? ratio_estimate : ratio_init;
+  // registered, so the select does not fan out into the four lanes' multipliers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ratio <= 16'd0;
+    end else begin
+      ratio <= accepted ? ratio_estimate : ratio_init;
+    end
+  end
+
   assign ratio_valid = accepted;
 
 endmodule

@@ -1,0 +1,5 @@
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 4.5 [get_ports cod_ready]
+set_input_delay {*}$outside -min 0.1 [get_ports cod_ready]
+set_output_delay {*}$outside -max 4.5 [get_ports {cod_data[*] cod_valid cod_eol cod_eof}]
+set_output_delay {*}$outside -min 0.0 [get_ports {cod_data[*] cod_valid cod_eol cod_eof}]

@@ -1,0 +1,34 @@
+switch $mode {
+  func {
+    # functional mode: scan, test bypass and memory test are off
+    set_case_analysis 0 [get_ports scan_en]
+    # functional mode: reset synchronizers are in use
+    set_case_analysis 0 [get_ports test_mode]
+    # functional mode: the macros take their functional ports
+    set_case_analysis 0 [get_ports mbist_en]
+  }
+  shift {
+    # scan shift: every scan flop takes its scan input
+    set_case_analysis 1 [get_ports scan_en]
+    # scan shift: the tester drives the resets directly past the synchronizers
+    set_case_analysis 1 [get_ports test_mode]
+    # scan shift: memory test is off
+    set_case_analysis 0 [get_ports mbist_en]
+  }
+  capture {
+    # scan capture: flops take their functional inputs at speed
+    set_case_analysis 0 [get_ports scan_en]
+    # scan capture: the tester drives the resets directly past the synchronizers
+    set_case_analysis 1 [get_ports test_mode]
+    # scan capture: memory test is off
+    set_case_analysis 0 [get_ports mbist_en]
+  }
+  mbist {
+    # memory test: scan is off
+    set_case_analysis 0 [get_ports scan_en]
+    # memory test: reset synchronizers are in use
+    set_case_analysis 0 [get_ports test_mode]
+    # memory test: the sequencer drives every macro's test port
+    set_case_analysis 1 [get_ports mbist_en]
+  }
+}

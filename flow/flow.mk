@@ -1,0 +1,77 @@
+FLOW_BUILD ?= build/flow
+OPENROAD ?= openroad
+YOSYS ?= yosys
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+export FLOW_BUILD RTL_FILES
+
+FLOW_SETTINGS = flow/settings.tcl flow/common.tcl
+
+# a stage whose checks fail leaves no database behind
+.DELETE_ON_ERROR:
+FLOW_SDC = $(wildcard constraints/*.sdc)
+
+# one database a stage, each stage starting from the one before
+define run_openroad
+	@mkdir -p $(FLOW_BUILD)
+	$(OPENROAD) -no_init -exit $(1) > $(FLOW_BUILD)/$(2).log 2>&1 || { tail -n 40 $(FLOW_BUILD)/$(2).log; exit 1; }
+	@grep -h "^outline\|^scan chain\|setup wns\|^FLOW-CHECK\|^Design area" $(FLOW_BUILD)/$(2).log || true
+endef
+
+$(FLOW_BUILD)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/settings.tcl
+	@mkdir -p $(FLOW_BUILD)
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing"; exit 1; }
+	$(YOSYS) -c flow/synth.tcl > $(FLOW_BUILD)/1_synth.log 2>&1 || { tail -n 40 $(FLOW_BUILD)/1_synth.log; exit 1; }
+	@grep -A3 "Chip area" $(FLOW_BUILD)/synth_stat.txt
+
+$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl flow/tracks.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+	$(call run_openroad,flow/floorplan.tcl,2_1_floorplan)
+
+$(FLOW_BUILD)/2_2_scan.odb: $(FLOW_BUILD)/2_1_floorplan.odb flow/scan.tcl
+	$(call run_openroad,flow/scan.tcl,2_2_scan)
+
+$(FLOW_BUILD)/2_3_pdn.odb: $(FLOW_BUILD)/2_2_scan.odb flow/pdn.tcl
+	$(call run_openroad,flow/pdn.tcl,2_3_pdn)
+
+$(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/2_3_pdn.odb flow/global_place.tcl flow/scan_chains.tcl
+	$(call run_openroad,flow/global_place.tcl,3_1_global_place)
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_1_global_place.odb flow/place.tcl flow/checks.tcl
+	$(call run_openroad,flow/place.tcl,3_place)
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb flow/cts.tcl
+	$(call run_openroad,flow/cts.tcl,4_cts)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb flow/route.tcl
+	$(call run_openroad,flow/route.tcl,5_route)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb flow/finish.tcl
+	$(call run_openroad,flow/finish.tcl,6_final)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/stream.py
+	klayout -zz -r flow/stream.py -rd def_file=$(FLOW_BUILD)/6_final.def -rd out_file=$@ \
+	  > $(FLOW_BUILD)/6_stream.log 2>&1 || { tail -n 40 $(FLOW_BUILD)/6_stream.log; exit 1; }
+
+.PHONY: synth floorplan place cts route finish gds flow-ci check-floorplan eco
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_3_pdn.odb
+place: $(FLOW_BUILD)/3_place.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_route.odb
+finish: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
+
+# the floorplan and scan check must pass on the placed design and reject the bad case
+check-floorplan: $(FLOW_BUILD)/3_place.odb
+	CHECK_DB=$(FLOW_BUILD)/3_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	@if CHECK_DB=$(FLOW_BUILD)/3_place.odb CHECK_CASE=tests/cases/floorplan_bad.tcl \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan accepted tests/cases/floorplan_bad.tcl"; exit 1; \
+	else \
+	  grep "^FLOORPLAN FAIL" $(FLOW_BUILD)/check_floorplan_bad.log; echo "check_floorplan rejects the bad case"; \
+	fi
+
+# CI: the flow through global placement and repair, its checks, and the floorplan check
+flow-ci: place check-floorplan
+
+eco: $(FLOW_BUILD)/6_final.odb flow/eco.tcl
+	$(call run_openroad,flow/eco.tcl,7_eco)

@@ -1,0 +1,94 @@
+# platform
+set design larch_hdrc
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set threads 8
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set stdcell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_masters {
+  RM_IHPSG13_2P_1024x32_c2_bm_bist
+  RM_IHPSG13_1P_1024x64_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_1024x32_c2_bm_bist
+}
+set corner_suffix(slow) {stdcell_slow_1p08V_125C slow_1p08V_125C}
+set corner_suffix(fast) {stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+set corner_suffix(typ) {stdcell_typ_1p20V_25C typ_1p20V_25C}
+foreach corner {slow fast typ} {
+  lassign $corner_suffix($corner) cells memories
+  set liberty($corner) [list $platform_dir/lib/sg13g2_$cells.lib]
+  foreach master $sram_masters {
+    lappend liberty($corner) $sram_dir/lib/${master}_$memories.lib
+  }
+}
+
+# synthesis
+set synth_dont_use {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2
+  sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp
+}
+set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
+set lcu_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+set synth_period_ps 10000
+
+# floorplan
+set flow_sdc constraints/flow.sdc
+set site CoreSite
+set target_utilization 0.53
+set utilization_tolerance 5.0
+set die_margin 10.0
+set macro_channel 60.0
+set macro_edge_gap 40.0
+set south_band_height 500.0
+set north_strip_min 200.0
+# the gaps between macro columns carry wires only, channels under a macro hold its own logic
+set macro_halo_x 30.0
+set macro_halo_y 10.0
+set row_min_width 20.0
+set pin_layer Metal2
+set north_pin_pitch 6.0
+# clock tree and repair grow the cell area after scan by about this much
+set tree_repair_growth 1.17
+
+# power grid
+set rail_width 0.44
+set metal5_width 4.0
+set metal5_pitch 40.0
+set metal5_offset 5.0
+set topmetal1_width 10.0
+set topmetal1_pitch 120.0
+set pad_width 30.0
+set pad_height 30.0
+
+# placement
+set place_density 0.62
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_antennanp}
+set setup_margin 0.05
+set slew_margin 50
+set cap_margin 20
+set hold_margin 0.03
+
+# scan
+set scan_chains_clk 7
+set scan_chains_axi 1
+set scan_band 40.0
+
+# clock tree
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_buf_distance 100
+set cts_cluster_diameter 60
+set macro_clock_lead 0.8
+set clock_balance_step 0.08
+
+# routing
+set min_route_layer Metal2
+set max_route_layer TopMetal1
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# finishing
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
