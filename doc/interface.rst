@@ -377,7 +377,7 @@ Configuration registers (0x0000 to 0x00FF) are in the AXI clock domain and are c
      - unknown
      - Low-gain column gains, arranged as ``GAIN_HG``
 
-``axi_irq`` is high while any bit of ``STATUS`` bits 1:0 is set together with its bit in ``IRQ_ENABLE``. It follows a change of either register within 2 ``axi_clk`` cycles. A coefficient holds ``COEF_WIDTH`` bits (14) in the low bits of its 16-bit field, with two integer bits. The upper field bits are stored and read back but not used.
+``axi_irq`` is high while any bit of ``STATUS`` bits 1:0 is set together with its bit in ``IRQ_ENABLE``. It follows a change of either register within 2 ``axi_clk`` cycles. A coefficient holds ``COEF_WIDTH`` bits (10) in the low bits of its 16-bit field, with two integer bits. The upper field bits are stored and read back but not used.
 
 Resets
 ------

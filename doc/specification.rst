@@ -126,7 +126,7 @@ The coefficient a of column c and one gain is the low ``COEF_WIDTH`` bits of fie
 
     v = min(65535, (d * a + (1 << (COEF_WIDTH - 3))) >> (COEF_WIDTH - 2))
 
-giving ``vh`` and ``vl`` in 12.4. ``COEF_WIDTH`` is a synthesis parameter of 14 (accepted range 10 to 16).
+giving ``vh`` and ``vl`` in 12.4. ``COEF_WIDTH`` is a synthesis parameter, accepted from 10 to 16. It is set to 10, the value that brings the cell count nearest the planned size (section Size).
 
 Gain ratio
 ~~~~~~~~~~

@@ -57,7 +57,8 @@ def gain_writes(rng, columns, spread, unused_bits_every=0):
     for base in (model.ADDR_GAIN_HG, model.ADDR_GAIN_LG):
         fields = []
         for column in range(columns):
-            value = 4096 + rng.randint(-spread, spread)
+            unity = 1 << (model.COEF_WIDTH - 2)
+            value = unity + rng.randint(-spread, spread) * unity // 4096
             if unused_bits_every and column % unused_bits_every == 0:
                 value |= 0xC000
             fields.append(value)

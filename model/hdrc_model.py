@@ -1,6 +1,6 @@
 """Bit-exact reference model of the Larch-HDRC datapath and coded stream."""
 
-COEF_WIDTH = 14
+COEF_WIDTH = 10
 WORD_MASK = (1 << 128) - 1
 
 TYPE_HEADER = 1

@@ -48,9 +48,11 @@ def test_black_and_gain():
     expect('loaded grows', core['loaded'], 2)
 
     expect('unity gain', model.apply_gain(1000, model.coefficient(None, False)), 1000)
-    expect('gain 1.5 rounds down', model.apply_gain(1000, 6144), 1500)
-    expect('gain saturates', model.apply_gain(65520, 8191), 65535)
-    expect('upper field bits ignored', model.coefficient(0xD000, True), 0x1000)
+    expect('gain 1.5 rounds down', model.apply_gain(1000, 6144, 14), 1500)
+    expect('gain 1.5 at ten bits', model.apply_gain(1000, 384, 10), 1500)
+    expect('gain saturates', model.apply_gain(65520, 8191, 14), 65535)
+    expect('upper field bits ignored', model.coefficient(0xD000, True, 14), 0x1000)
+    expect('upper field bits ignored at ten bits', model.coefficient(0xFD00, True, 10), 0x100)
 
 
 def test_fusion():

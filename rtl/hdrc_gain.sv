@@ -1,7 +1,7 @@
 module hdrc_gain
   import hdrc_pkg::*;
 #(
-  parameter int COEF_WIDTH = 14
+  parameter int COEF_WIDTH = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,5 +1,5 @@
 module larch_hdrc #(
-  parameter int COEF_WIDTH = 14
+  parameter int COEF_WIDTH = 10
 ) (
   input  logic         clk,
   input  logic         axi_clk,
