@@ -268,7 +268,7 @@ The slave handles one transaction at a time. ``axi_awready`` and ``axi_wready`` 
 
 Responses:
 
-- An unmapped address gives DECERR. A write has no effect and a read returns zero.
+- An unmapped or unaligned address (bits 1:0 not zero) gives DECERR. A write has no effect and a read returns zero.
 - An address on the core side (0x0100 to 0x01FF and the gain table) gives SLVERR with no effect, and a read returns zero, while the core is in reset. The gain table also answers so while memory BIST is requested or has run since the last core reset, but the core registers stay readable then, so the BIST result can be read. Configuration registers stay usable in both cases.
 - A gain-table access waits for a cycle in which the pixel pipeline does not read the table, that is a cycle with no valid pixel in the first pipeline stage. During an active line this can take up to 1,024 ``clk`` cycles, and the response follows within 8 ``clk`` cycles of the slot.
 - If the core enters reset while a gain-table access waits, the access ends with SLVERR and has no effect.
@@ -410,7 +410,7 @@ Memory BIST
 
 When ``mbist_en`` rises, the core stops the pixel pipeline (the rest of the current frame is dropped, the FIFO is emptied and ``cod_valid`` stays low until the next core reset), drops every macro access for one cycle, switches all macros to their BIST ports, waits another cycle and runs March C- on every macro in parallel. ``mbist_done`` rises when the run has finished and the macros are back on their functional ports, and stays high until ``mbist_en`` falls. ``mbist_fail`` is high with ``mbist_done`` if any macro failed. ``BIST_RESULT`` keeps a fail bit for each macro, and ``STATUS.BIST_DONE`` and ``BIST_FAIL`` the summary, until the next core reset. March C- leaves every macro at zero, so the end of a run clears ``CTRL.GAIN_ENABLE``. After a BIST run the pipeline stays stopped until a core reset, and the gain table must be loaded again. With ``CTRL.BIST_SELFTEST`` set, the run expects inverted data at one address and must report every macro as failed.
 
-A run takes 10,240 ``clk`` cycles for March C- and a few more to enter and leave. ``mbist_en`` falling during a run ends it early after the same exit sequence, without ``mbist_done``.
+A run takes 10,240 ``clk`` cycles for March C- and a few more to enter and leave. ``mbist_en`` falling during a run ends it early after the same exit sequence, without ``mbist_done``, and leaves ``BIST_RESULT`` and ``CTRL.GAIN_ENABLE`` as they were. The pipeline still stays stopped until a core reset, and the gain table must be loaded again because the run has overwritten part of it.
 
 Requests that meet
 ------------------

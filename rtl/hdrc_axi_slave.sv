@@ -41,11 +41,6 @@ module hdrc_axi_slave (
   } state_t;
 
   state_t      state;
-  logic        awready;
-  logic        wready;
-  logic        arready;
-  logic        bvalid;
-  logic        rvalid;
   logic        read_pending;
   logic [15:0] read_addr;
 
@@ -55,20 +50,20 @@ module hdrc_axi_slave (
   logic address_held;
   logic data_held;
 
-  assign aw_accept = axi_awvalid & awready;
-  assign w_accept = axi_wvalid & wready;
-  assign ar_accept = axi_arvalid & arready;
-  assign address_held = aw_accept | ~awready;
-  assign data_held = w_accept | ~wready;
+  assign aw_accept = axi_awvalid & axi_awready;
+  assign w_accept = axi_wvalid & axi_wready;
+  assign ar_accept = axi_arvalid & axi_arready;
+  assign address_held = aw_accept | ~axi_awready;
+  assign data_held = w_accept | ~axi_wready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      awready <= 1'b0;
-      wready <= 1'b0;
-      arready <= 1'b0;
-      bvalid <= 1'b0;
-      rvalid <= 1'b0;
+      axi_awready <= 1'b0;
+      axi_wready <= 1'b0;
+      axi_arready <= 1'b0;
+      axi_bvalid <= 1'b0;
+      axi_rvalid <= 1'b0;
       axi_bresp <= 2'b00;
       axi_rresp <= 2'b00;
       axi_rdata <= 32'd0;
@@ -81,19 +76,19 @@ module hdrc_axi_slave (
       reg_wstrb <= 4'd0;
     end else if (halt) begin
       state <= IDLE;
-      awready <= 1'b0;
-      wready <= 1'b0;
-      arready <= 1'b0;
-      bvalid <= 1'b0;
-      rvalid <= 1'b0;
+      axi_awready <= 1'b0;
+      axi_wready <= 1'b0;
+      axi_arready <= 1'b0;
+      axi_bvalid <= 1'b0;
+      axi_rvalid <= 1'b0;
       read_pending <= 1'b0;
       reg_request <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          awready <= 1'b1;
-          wready <= 1'b1;
-          arready <= 1'b1;
+          axi_awready <= 1'b1;
+          axi_wready <= 1'b1;
+          axi_arready <= 1'b1;
           if (aw_accept) begin
             reg_addr <= axi_awaddr;
           end
@@ -104,24 +99,24 @@ module hdrc_axi_slave (
 
           // a read that arrives with a write waits for it
           if (aw_accept | w_accept) begin
-            arready <= 1'b0;
+            axi_arready <= 1'b0;
             read_pending <= ar_accept;
             read_addr <= axi_araddr;
             if (aw_accept & w_accept) begin
-              awready <= 1'b0;
-              wready <= 1'b0;
+              axi_awready <= 1'b0;
+              axi_wready <= 1'b0;
               reg_request <= 1'b1;
               reg_write <= 1'b1;
               state <= WRITE_ACCESS;
             end else begin
-              awready <= ~aw_accept;
-              wready <= ~w_accept;
+              axi_awready <= ~aw_accept;
+              axi_wready <= ~w_accept;
               state <= WRITE_COLLECT;
             end
           end else if (ar_accept) begin
-            awready <= 1'b0;
-            wready <= 1'b0;
-            arready <= 1'b0;
+            axi_awready <= 1'b0;
+            axi_wready <= 1'b0;
+            axi_arready <= 1'b0;
             reg_addr <= axi_araddr;
             reg_request <= 1'b1;
             reg_write <= 1'b0;
@@ -131,11 +126,11 @@ module hdrc_axi_slave (
 
         WRITE_COLLECT: begin
           if (aw_accept) begin
-            awready <= 1'b0;
+            axi_awready <= 1'b0;
             reg_addr <= axi_awaddr;
           end
           if (w_accept) begin
-            wready <= 1'b0;
+            axi_wready <= 1'b0;
             reg_wdata <= axi_wdata;
             reg_wstrb <= axi_wstrb;
           end
@@ -149,7 +144,7 @@ module hdrc_axi_slave (
         WRITE_ACCESS: begin
           if (reg_done) begin
             reg_request <= 1'b0;
-            bvalid <= 1'b1;
+            axi_bvalid <= 1'b1;
             axi_bresp <= reg_resp;
             state <= WRITE_RESPONSE;
           end
@@ -157,7 +152,7 @@ module hdrc_axi_slave (
 
         WRITE_RESPONSE: begin
           if (axi_bready) begin
-            bvalid <= 1'b0;
+            axi_bvalid <= 1'b0;
             if (read_pending) begin
               read_pending <= 1'b0;
               reg_addr <= read_addr;
@@ -165,9 +160,9 @@ module hdrc_axi_slave (
               reg_write <= 1'b0;
               state <= READ_ACCESS;
             end else begin
-              awready <= 1'b1;
-              wready <= 1'b1;
-              arready <= 1'b1;
+              axi_awready <= 1'b1;
+              axi_wready <= 1'b1;
+              axi_arready <= 1'b1;
               state <= IDLE;
             end
           end
@@ -176,7 +171,7 @@ module hdrc_axi_slave (
         READ_ACCESS: begin
           if (reg_done) begin
             reg_request <= 1'b0;
-            rvalid <= 1'b1;
+            axi_rvalid <= 1'b1;
             axi_rresp <= reg_resp;
             axi_rdata <= reg_rdata;
             state <= READ_RESPONSE;
@@ -185,10 +180,10 @@ module hdrc_axi_slave (
 
         READ_RESPONSE: begin
           if (axi_rready) begin
-            rvalid <= 1'b0;
-            awready <= 1'b1;
-            wready <= 1'b1;
-            arready <= 1'b1;
+            axi_rvalid <= 1'b0;
+            axi_awready <= 1'b1;
+            axi_wready <= 1'b1;
+            axi_arready <= 1'b1;
             state <= IDLE;
           end
         end
@@ -199,12 +194,5 @@ module hdrc_axi_slave (
       endcase
     end
   end
-
-  // the reset request takes every handshake down at once
-  assign axi_awready = awready & ~halt;
-  assign axi_wready = wready & ~halt;
-  assign axi_arready = arready & ~halt;
-  assign axi_bvalid = bvalid & ~halt;
-  assign axi_rvalid = rvalid & ~halt;
 
 endmodule

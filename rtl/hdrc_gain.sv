@@ -10,6 +10,7 @@ module hdrc_gain
   output logic [63:0] p3_coef_hg,
   output logic [63:0] p3_coef_lg,
   input  logic        access_request,
+  input  logic        access_hold,
   input  logic        access_write,
   input  logic        access_table,
   input  logic [10:0] access_pair,
@@ -41,7 +42,7 @@ module hdrc_gain
   assign unused_tag = ^{p0_tag.first, p0_tag.ob, p0_tag.line, p0_tag.frame_start, p0_tag.line_end, p0_tag.frame_end, p0_tag.groups};
 
   // an access takes a cycle without a pixel read, which is known from p0
-  assign access_slot = access_request & ~access_ack & ~(|access_stage) & ~p0_tag.valid;
+  assign access_slot = access_request & ~access_hold & ~access_ack & ~(|access_stage) & ~p0_tag.valid;
 
   assign strobe_mask = {{8{access_wstrb[3]}}, {8{access_wstrb[2]}}, {8{access_wstrb[1]}}, {8{access_wstrb[0]}}};
   assign table_mask  = access_pair[0] ? {strobe_mask, 32'b0} : {32'b0, strobe_mask};
@@ -76,14 +77,15 @@ module hdrc_gain
     .bist_fail (bist_fail[1])
   );
 
-  // access handshake
+  // access handshake: a write is acknowledged with the macro write, so a reset request
+  // that follows can no longer turn a performed write into an error
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_stage <= 2'b00;
       access_ack   <= 1'b0;
     end else begin
-      access_stage <= {access_stage[0], access_slot};
-      access_ack   <= access_request & (access_ack | access_stage[1]);
+      access_stage <= {access_stage[0], access_slot & ~access_write};
+      access_ack   <= access_request & (access_ack | access_stage[1] | write_now);
     end
   end
 

@@ -66,9 +66,10 @@ module hdrc_mbist
                      | ((state == IDLE) & request)
                      | ((state == FINISHED) & ~request);
 
+  // open in reset, so the sequencer is cleared even without a reset edge
   hdrc_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (gate_enable),
+    .enable      (gate_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (sequencer_clk)
   );
@@ -116,8 +117,9 @@ module hdrc_mbist
         end
 
         MARCH: begin
+          // nothing is issued after the request falls, so this cycle already counts as disabled
           if (!request) begin
-            state <= EXIT_DISABLE;
+            state <= EXIT_DESELECT;
             aborted <= 1'b1;
           end else if (march_end) begin
             state <= EXIT_DISABLE;

@@ -104,6 +104,7 @@ module hdrc_regs (
   logic [1:0]  clear_now;
   logic        finished_delay;
   logic        finished_held;
+  logic        core_running;
 
   // w1c arrives as a two-cycle level from the axi side, so act on its first cycle
   assign clear_now = status_clear & ~status_clear_seen;
@@ -123,6 +124,7 @@ module hdrc_regs (
       status_clear_seen <= 2'b00;
       finished_delay <= 1'b0;
       finished_held <= 1'b0;
+      core_running <= 1'b0;
     end else begin
       overflow <= (overflow & ~clear_now[0]) | line_lost;
       rejected <= (rejected & ~clear_now[1]) | ratio_rejected;
@@ -143,6 +145,9 @@ module hdrc_regs (
       // stretch the pulse so that one axi edge sees it
       finished_delay <= bist_finished;
       finished_held <= bist_finished | finished_delay;
+
+      // marks the first clock after the core reset, so that the reset net feeds no data input
+      core_running <= 1'b1;
     end
   end
 
@@ -153,20 +158,24 @@ module hdrc_regs (
   logic        start;
   logic        core_side;
   logic        core_blocked;
+  logic        gain_blocked;
   logic        config_hit;
   logic        core_hit;
+  logic        gain_range;
   logic        gain_hit;
 
   assign byte_mask = {{8{reg_wstrb[3]}}, {8{reg_wstrb[2]}}, {8{reg_wstrb[1]}}, {8{reg_wstrb[0]}}};
   assign start = reg_request & ~reg_done & ~waiting & ~axi_reset_request;
 
   assign config_hit = (reg_addr[15:8] == 8'h00) & (reg_addr[1:0] == 2'b00) & (reg_addr <= ADDR_RATE);
-  assign core_side = (reg_addr[15:8] == 8'h01) | gain_hit;
+  assign core_side = (reg_addr[15:8] == 8'h01) | gain_range;
   assign core_hit = (reg_addr[15:8] == 8'h01) & (reg_addr[1:0] == 2'b00) & (reg_addr <= ADDR_BIST_RESULT);
-  assign gain_hit = (reg_addr[15:14] == 2'b10) & (reg_addr[1:0] == 2'b00);
+  assign gain_range = reg_addr[15:14] == 2'b10;
+  assign gain_hit = gain_range & (reg_addr[1:0] == 2'b00);
 
-  // the core reset pin is a synchronizer flop, so it is sampled like any other core flop
-  assign core_blocked = core_reset_request | ~core_rst_n | core_stopped;
+  // after a bist run only the gain table stays closed, so the result can still be read
+  assign core_blocked = core_reset_request | ~core_running;
+  assign gain_blocked = core_blocked | core_stopped;
 
   // configuration registers
 
@@ -204,13 +213,24 @@ module hdrc_regs (
     endcase
   end
 
+  logic        bank_reset;
+
   assign config_wdata = (config_rdata & ~byte_mask) | (reg_wdata & byte_mask);
   assign config_write = start & reg_write & config_hit;
   assign gain_clear = finished_held;
 
+  // the bank clock also runs in reset, so the presets load even where the reset starts low without an edge
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      bank_reset <= 1'b1;
+    end else begin
+      bank_reset <= 1'b0;
+    end
+  end
+
   hdrc_clock_gate u_config_gate (
     .clk         (axi_clk),
-    .enable      (config_write | gain_clear),
+    .enable      (config_write | gain_clear | bank_reset),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
@@ -258,9 +278,10 @@ module hdrc_regs (
 
   logic shadow_clk;
 
+  // open in reset, so the shadow bank is cleared even without a reset edge
   hdrc_clock_gate u_shadow_gate (
     .clk         (clk),
-    .enable      (frame_start),
+    .enable      (frame_start | ~core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (shadow_clk)
   );
@@ -330,7 +351,7 @@ module hdrc_regs (
     end else begin
       reg_done <= 1'b0;
       status_clear <= 2'b00;
-      irq <= |({rejected, overflow} & irq_enable);
+      irq <= |({rejected, overflow} & irq_enable) & ~axi_reset_request;
 
       if (waiting) begin
         // an access that the core has performed answers okay, even if a reset request follows
@@ -343,7 +364,7 @@ module hdrc_regs (
           reg_done <= 1'b1;
           reg_resp <= RESP_OKAY;
           reg_rdata <= gain_write ? 32'd0 : gain_rdata;
-        end else if (core_blocked) begin
+        end else if (gain_blocked) begin
           waiting <= 1'b0;
           gain_request <= 1'b0;
           reg_done <= 1'b1;
@@ -351,7 +372,7 @@ module hdrc_regs (
           reg_rdata <= 32'd0;
         end
       end else if (start) begin
-        if (core_side && core_blocked) begin
+        if ((core_side && core_blocked) || (gain_range && gain_blocked)) begin
           reg_done <= 1'b1;
           reg_resp <= RESP_SLVERR;
           reg_rdata <= 32'd0;

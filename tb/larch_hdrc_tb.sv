@@ -1099,7 +1099,8 @@ module larch_hdrc_tb;
     fork
       begin
         repeat (200) @(negedge clk);
-        axi_check(ADDR_STATUS, 32'h0, SLVERR);
+        axi_check(ADDR_STATUS, 32'h0);
+        axi_check(gain_addr(1'b0, 0), 32'h0, SLVERR);
       end
       begin
         while (!mbist_done && cyc - t_enable < 10240 + 400) @(negedge clk);
