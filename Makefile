@@ -2,13 +2,13 @@ SIGNOFF_CONFIG := signoff/larch_hdrc.toml
 SIGNOFF_JOBS ?= 8
 PYTHON ?= python3
 
-.PHONY: all test model cases ci-flow early four-state signoff clean
+.PHONY: all test model cases ci-flow early four-state picture clean
 
 all: test
 
 # the test command of the README and of CI
 test:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/test
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 model:
 	$(PYTHON) model/test_model.py
@@ -25,6 +25,13 @@ early: $(FLOW_BUILD)/3_place.odb
 
 four-state:
 	bash scripts/four_state.sh
+
+# layout picture of a stage's database, headless
+PICTURE_DB ?= $(FLOW_BUILD)/3_place.odb
+PICTURE_PNG ?= runs/placement.png
+picture:
+	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=5 IMAGE_DB=$(PICTURE_DB) IMAGE_PNG=$(PICTURE_PNG) \
+	  $(OPENROAD) -no_init -exit flow/image.tcl > $(FLOW_BUILD)/picture.log 2>&1
 
 # CI: the flow through placement with its checks, the floorplan and scan check, and early sign-off
 ci-flow: flow-ci early four-state

@@ -238,6 +238,20 @@ Test
 
 Every flop is a scan flop. There are eight chains: ``scan_in[0]`` to ``scan_in[6]`` on ``clk``, balanced within 10%, and ``scan_in[7]`` on ``axi_clk``. They are stitched by placement order after global placement, and none ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind ``hdrc_clock_gate``, with the test enable driven by ``scan_en``. Each gate's enable comes from the valid bits of the stages that it clocks, so a lane keeps running until its last pixel has left. The gated groups are the fusion lanes, the coder lanes, the offset IIR write path (open until three cycles after the last OB pixel), the register banks (by write enable) and the BIST sequencer.
 
+Size
+----
+
+The plan estimated about 31,000 logic cells. The first synthesis of the complete RTL gave 57,000 logic cells (buffers and ties aside) with 14-bit coefficients and 54,378 with 10-bit ones, so ``COEF_WIDTH`` is 10, the nearest that its accepted range allows. The fusion lanes take about half of the logic, with three multipliers each. The specification's planned size for sign-off is 62,000 cells, which the netlist meets within its bound of 1.5 times.
+
+Floorplan
+---------
+
+The die is a rectangle of about 2:1 at 53% utilization (cells, taps and macros over the core). The outline is derived by the floorplan script from the cell area after synthesis and scan insertion, raised by 17% for the clock tree and repair, and it stays provisional until RTL freeze. The present outline has a core of 4016.64 x 2010.96 um in a die of 4036.80 x 2033.64 um. The macros take 3.26 mm2 and the widest macro row (two offset macros, a gain macro, a line macro and a FIFO macro with their channels) needs 3948 um, so here the width follows from the area.
+
+The pixel input and the coded output are on the south edge in the neighbours' order, and the AXI port, clocks, resets and test pins on the north edge. Above a south band of about 0.5 mm that holds the pixel pipeline, the macros stand in four columns in pipeline order: offsets (2 x 2), gains, the three line macros and the four FIFO macros. The band statistics sit in the north strip, where the control logic is. Every macro is placed R0 or MY, so that its pins face south onto the band or onto a 60 um channel under the macro above. Routing uses Metal1 to TopMetal1, and TopMetal2 belongs to the chip.
+
+Each supply is fed at five TopMetal1 landing pads, three along the north edge at 1/6, 1/2 and 5/6 of the width and two at mid-height at 1/3 and 2/3. TopMetal1 straps run over the whole height, Metal5 straps cross the macros with via arrays onto their Metal4 supply pins, and Metal1 rails serve the rows.
+
 Budgets
 -------
 

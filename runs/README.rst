@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one run of the flow or of synthesis alone. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns setup uncertainty, in the ``func`` mode, which is also the worst of ``capture`` and ``mbist``. Hold is the worst of both corners. Before the clock tree the clocks are ideal. A record of each run that decided something is linked in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Logic cells
+   * - :doc:`s1 <s1_cell_count>`
+     - 779d46b, ``COEF_WIDTH`` 14
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 57,000
+   * - :doc:`s1 <s1_cell_count>`
+     - 779d46b, ``COEF_WIDTH`` 10
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 54,378
+   * - :doc:`p1 <p1_p2_placement>`
+     - 27491f2, ``COEF_WIDTH`` 14
+     - placement and repair
+     - -0.519
+     - -2.10
+     - +0.025
+     - placement 0.099, no global route
+     - not run
+     - 1,022,000
+     - 56,041
+   * - :doc:`p2 <p1_p2_placement>`
+     - 779d46b
+     - placement and repair
+     - -0.028
+     - -0.03
+     - +0.026
+     - placement 0.098, no global route
+     - not run
+     - 1,004,357
+     - 54,542
+
+Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
