@@ -78,7 +78,7 @@ Pipeline
      - Column gain multiply; IIR write-back on port B in P4
    * - P6, P7
      - ``hdrc_fusion_lane``
-     - Low-gain scaling by the ratio; blend weight; overlap sums in ``hdrc_ratio``
+     - Low-gain scaling by the ratio; blend weight. ``hdrc_ratio`` registers the P5 values beside itself and forms the overlap sums in P7 and P8
    * - P8, P9
      - ``hdrc_fusion_lane``
      - Blend
