@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/larch_hdrc.toml
 SIGNOFF_JOBS ?= 8
 PYTHON ?= python3
 
-.PHONY: all test model cases ci-flow early four-state picture clean
+.PHONY: all test model cases ci-flow early four-state picture signoff clean
 
 all: test
 
@@ -18,6 +18,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # constraints and placement judged by sign-off before routing
 early: $(FLOW_BUILD)/3_place.odb
@@ -35,6 +36,11 @@ picture:
 
 # CI: the flow through placement with its checks, the floorplan and scan check, and early sign-off
 ci-flow: flow-ci early four-state
+
+# every level from a clean checkout to GDS, the whole sign-off run and the project's own checks
+signoff: gds
+	verdict=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || verdict=$$?; \
+	$(MAKE) checks four-state && exit $$verdict
 
 clean:
 	rm -rf build/flow build/signoff
