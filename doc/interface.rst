@@ -408,9 +408,9 @@ In test mode (``test_mode`` high) the synchronizers are bypassed and the reset p
 Memory BIST
 -----------
 
-When ``mbist_en`` rises, the core stops the pixel pipeline (the rest of the current frame is dropped, the FIFO is emptied and ``cod_valid`` stays low until the next core reset), drops every macro access for one cycle, switches all macros to their BIST ports, waits another cycle and runs March C- on every macro in parallel. ``mbist_done`` rises when the run has finished and the macros are back on their functional ports, and stays high until ``mbist_en`` falls. ``mbist_fail`` is high with ``mbist_done`` if any macro failed. ``BIST_RESULT`` keeps a fail bit for each macro, and ``STATUS.BIST_DONE`` and ``BIST_FAIL`` the summary, until the next core reset. March C- leaves every macro at zero, so the end of a run clears ``CTRL.GAIN_ENABLE``. After a BIST run the pipeline stays stopped until a core reset, and the gain table must be loaded again. With ``CTRL.BIST_SELFTEST`` set, the run expects inverted data at one address and must report every macro as failed.
+When ``mbist_en`` rises, the core stops the pixel pipeline (the rest of the current frame is dropped, the FIFO is emptied and ``cod_valid`` stays low until the next core reset), drops every macro access for one cycle, switches all macros to their BIST ports, waits another cycle and runs March C- on every macro in parallel. ``mbist_done`` rises when the run has finished and the macros are back on their functional ports, and stays high until ``mbist_en`` falls. ``mbist_fail`` is high with ``mbist_done`` if any macro failed. ``BIST_RESULT`` keeps a fail bit for each macro, and ``STATUS.BIST_DONE`` and ``BIST_FAIL`` the summary, until the next core reset. March C- leaves every macro at zero, so the end of a run clears ``CTRL.GAIN_ENABLE``. After a BIST run the pipeline stays stopped until a core reset, and the gain table must be loaded again. With ``CTRL.BIST_SELFTEST`` set, the run expects inverted data at address 0 in the last March element and must report every macro as failed. ``cod_valid`` falls within 8 ``clk`` cycles after ``mbist_en`` rises.
 
-A run takes 10,240 ``clk`` cycles for March C- and a few more to enter and leave. ``mbist_en`` falling during a run ends it early after the same exit sequence, without ``mbist_done``, and leaves ``BIST_RESULT`` and ``CTRL.GAIN_ENABLE`` as they were. The pipeline still stays stopped until a core reset, and the gain table must be loaded again because the run has overwritten part of it.
+A run takes 10,240 ``clk`` cycles for March C- and a few more to enter and leave. ``mbist_en`` falling during a run, before the exit sequence has started, ends it early after the same exit sequence, without ``mbist_done``, and leaves ``BIST_RESULT`` and ``CTRL.GAIN_ENABLE`` as they were. The pipeline still stays stopped until a core reset, and the gain table must be loaded again because the run has overwritten part of it.
 
 Requests that meet
 ------------------

@@ -15,9 +15,11 @@ module larch_hdrc_tb;
   localparam logic [15:0] ADDR_ID          = 16'h0000;
   localparam logic [15:0] ADDR_CTRL        = 16'h0004;
   localparam logic [15:0] ADDR_IRQ_ENABLE  = 16'h0008;
+  localparam logic [15:0] ADDR_RATIO_COUNT = 16'h0018;
   localparam logic [15:0] ADDR_BUDGET      = 16'h0024;
   localparam logic [15:0] ADDR_STATUS      = 16'h0100;
   localparam logic [15:0] ADDR_LOST_LINES  = 16'h0104;
+  localparam logic [15:0] ADDR_RATIO       = 16'h0108;
   localparam logic [15:0] ADDR_FRAME       = 16'h010C;
   localparam logic [15:0] ADDR_BIST_RESULT = 16'h0110;
   localparam logic [15:0] GAIN_HG          = 16'h8000;
@@ -352,6 +354,17 @@ module larch_hdrc_tb;
     return 1'b0;
   endfunction
 
+  // memory BIST stops the output until the next core reset, a few cycles after the request
+  bit      bist_requested = 1'b0;
+  longint  bist_rise = 0;
+
+  always @(posedge clk)
+    if (!rst_n) bist_requested <= 1'b0;
+    else if (mbist_en && !bist_requested) begin
+      bist_requested <= 1'b1;
+      bist_rise <= cyc;
+    end
+
   always @(negedge clk) begin
     logic ready;
     logic [129:0] word;
@@ -361,6 +374,8 @@ module larch_hdrc_tb;
     if (outputs_judged) begin
       if (rst_low_cycles >= 7 && cod_valid) fail("cod_valid high while the core is in reset");
       if (rst_n && since_rst_rise <= 3 && cod_valid) fail("cod_valid high as the core leaves reset");
+      if (rst_n && bist_requested && cyc - bist_rise > 8 && cod_valid)
+        fail("cod_valid high after mbist_en rose and before a core reset");
       if (prev_valid && !prev_ready && rst_n && rst_low_cycles == 0 && !sink_quiet) begin
         hold_checks++;
         if (!cod_valid) fail("cod_valid fell while the word was not accepted");
@@ -639,14 +654,16 @@ module larch_hdrc_tb;
       axi_write(reg_list[i][47:32], reg_list[i][31:0]);
   endtask
 
-  task automatic check_status_list(logic [31:0] or_status = 0, bit frame_low_only = 1'b0);
+  task automatic check_status_list(logic [31:0] or_status = 0, bit frame_low_only = 1'b0,
+                                   bit ratio_kept = 1'b0, logic [31:0] kept_ratio = 0);
     for (int i = 0; i < n_status; i++) begin
       logic [15:0] addr = status_list[i][47:32];
       logic [31:0] value = status_list[i][31:0];
       logic [31:0] mask = 32'hFFFF_FFFF;
       if (addr == ADDR_STATUS) value |= or_status;
       if (addr == ADDR_FRAME && frame_low_only) mask = 32'h0000_0FFF;
-      if (addr == ADDR_LOST_LINES && or_status != 0) continue;
+      if (addr == ADDR_RATIO && ratio_kept) value = kept_ratio;
+      if (addr == ADDR_LOST_LINES && or_status[0]) continue;
       axi_check(addr, value, OKAY, mask);
     end
   endtask
@@ -1017,6 +1034,7 @@ module larch_hdrc_tb;
 
   task automatic test_frames();
     int frame = 0;
+    logic [31:0] ratio_frame1;
     load_case("frames", 1'b1);
     // pix_fv falls one to four cycles after a frame
     for (int i = 0; i < n_lines; i++)
@@ -1026,11 +1044,23 @@ module larch_hdrc_tb;
         frame++;
       end
     apply_regs();
-    play_all();
+
+    // RATIO_COUNT is raised above any frame's pixel count during frame 1, which still judges its
+    // estimate with the count it started with. Frame 2 must reject its own and keep the ratio.
+    fork
+      play_all();
+      begin
+        wait (plan_ready);
+        wait (cyc >= line_start[frame_first[1] + 1]);
+        axi_write(ADDR_RATIO_COUNT, 32'h0002_0000);
+        wait (cyc >= line_start[frame_first[2] + 1]);
+        axi_read(ADDR_RATIO, ratio_frame1);
+      end
+    join
     wait_words(n_words);
     check_case_output(0, "frames");
     check_stream(0, 1'b0, 1'b1);
-    check_status_list();
+    check_status_list(32'h2, 1'b0, 1'b1, ratio_frame1);
   endtask
 
   task automatic test_fullscale();
@@ -1126,6 +1156,23 @@ module larch_hdrc_tb;
     if (mbist_done) fail($sformatf("%s: mbist_done still high after mbist_en fell", what));
     repeat (4) @(negedge clk);
     bist_mode = 0;
+  endtask
+
+  // a run cut short reports nothing and leaves BIST_RESULT and CTRL as they were
+  task automatic bist_abort(int cycles, string what);
+    logic [31:0] status;
+    logic [31:0] result;
+    axi_read(ADDR_STATUS, status);
+    axi_read(ADDR_BIST_RESULT, result);
+    @(negedge clk);
+    mbist_en = 1'b1;
+    repeat (cycles) @(negedge clk);
+    mbist_en = 1'b0;
+    repeat (200) @(negedge clk);
+    $display("%s: mbist_en dropped after %0d cycles", what, cycles);
+    axi_check(ADDR_STATUS, status);
+    axi_check(ADDR_BIST_RESULT, result);
+    axi_check(ADDR_CTRL, cfg_value[1]);
   endtask
 
   // overflow
@@ -1322,9 +1369,22 @@ module larch_hdrc_tb;
         axi_check(gain_addr(1'b0, 0), 32'h0, SLVERR);
         axi_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, SLVERR);
         if (rst_low_cycles < 8) fail("bench: core reset released too early");
-        @(negedge clk);
+        // read taken in the cycle in which rst_n rises, while the core is still in reset
+        axi_tick();
+        if (!axi_arready) fail("AXI slave busy as rst_n rises");
         words_before = got_count;
         rst_n = 1'b1;
+        rd_pending = 1'b1;
+        axi_araddr = ADDR_STATUS;
+        axi_arvalid = 1'b1;
+        axi_tick();
+        axi_arvalid = 1'b0;
+        begin
+          logic [31:0] data;
+          axi_wait_r(data, resp);
+          if (resp !== SLVERR || data !== 32'h0)
+            fail($sformatf("STATUS read taken as rst_n rose: %08h %s, expected SLVERR", data, resp_name(resp)));
+        end
 
         // first core-side access after the reset
         polls = 0;
@@ -1630,6 +1690,9 @@ module larch_hdrc_tb;
     load_case("frames", 1'b0);
     for (int i = 0; i < n_lines; i++)
       if (i % 6 == 4) extra_gap[i] = 1;
+
+    // frame 1 starts with its first pixel
+    rise_lead[frame_first[1]] = 0;
     apply_regs();
     fork
       play_all();
@@ -1694,14 +1757,15 @@ module larch_hdrc_tb;
     axi_check(ADDR_STATUS, 32'h18);
     bist_leave("BIST self-test");
 
-    // run cut short
+    // runs cut short, with the self-test and GAIN_ENABLE still set
     core_reset();
-    @(negedge clk);
-    mbist_en = 1'b1;
-    repeat (300) @(negedge clk);
-    mbist_en = 1'b0;
-    repeat (200) @(negedge clk);
-    axi_check(ADDR_STATUS, 32'h0);
+    axi_write(ADDR_CTRL, cfg_value[1] | 32'h2);
+    bist_abort(300, "BIST cut short");
+
+    // the request falls in the upper half of the last March element, after every read of the
+    // lower half where all macros take part, so the self-test has already seen its wrong data
+    core_reset();
+    bist_abort(9900, "BIST self-test cut short");
 
     // recovery with reloaded gains
     axi_write(ADDR_CTRL, cfg_value[1] & ~32'h4);
