@@ -58,3 +58,5 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 54,542
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
+
+Verification runs are recorded in :doc:`m1 <m1_mutants>` (mutants and coverage).

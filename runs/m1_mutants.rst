@@ -1,0 +1,41 @@
+Mutants and coverage
+====================
+
+The sign-off command draws 30 mutants over all modules and 20 more in control logic, and the bench must catch 85% and 70% of them. The first draw on the complete bench (commit 5379ff2) passed both bars with seven survivors. Each was read against the RTL and the specification. One changed the ports and got a better test; six change nothing that the specification defines at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why it survived
+     - Answer
+   * - ``hdrc_mbist.sv:209``, ``aborted`` stuck at 0 in the fail logic
+     - no run ended BIST early after the self-test address had been read
+     - ``test=bist`` now ends two runs early (after 300 and 9,900 cycles) and requires ``STATUS``, ``BIST_RESULT`` and ``CTRL`` unchanged; caught
+   * - ``hdrc_line_store.sv:97``, line macro 2 always enabled
+     - adds reads of an idle macro whose data the select never passes on
+     - power only; not testable at the ports
+   * - ``hdrc_out_fifo.sv:121``, ``next_pending`` set while stopped
+     - the flag is read only in the marker branch, which cannot run before the core reset that clears it
+     - no port effect
+   * - ``hdrc_rate_ctrl.sv:140``, ``lost_before`` set after a frame's last line
+     - the next line to close is line 0 of a frame, which restarts anyway and overwrites the flag
+     - no port effect; restart after a lost last line is checked in ``test=overflow_frames``
+   * - ``hdrc_coder_lane.sv:94``, lane 0 clock gate held open
+     - every flop behind the gate is enabled by its valid bit
+     - power only
+   * - ``hdrc_ratio.sv:187``, bit 4 of the divider's step count flipped when idle
+     - the count still reaches zero after 16 steps and is unused while idle
+     - no port effect
+   * - ``hdrc_regs.sv:112``, ``finished_delay`` never reset
+     - its input is reset, so the first clock edge in any allowed reset clears it
+     - no port effect
+
+After the new test (commit 121adbd): 26 of 30 overall and 18 of 20 in control logic. Coverage: 98.4% of lines and 95.8% of branches over all runs. The eleven runs take 1.97 s together.
+
+A second draw (``--seed 2``) was run once as a probe, before the last bench changes, and missed the overall bar (25 of 30). Three checks were added for what it showed (a frame whose first pixel comes with the rise of ``pix_fv``, a ``STATUS`` read in the cycle ``rst_n`` rises, a rejected ratio estimate at minimum blanking); they were confirmed on a local build of the mutated netlist, not by a sign-off run. Still missed by that draw, and listed as weaknesses of the bench:
+
+- two mutants of the overlap-band compare in ``hdrc_ratio``, which need a case with bright pixels inside the band on optical-black lines and just above ``OVERLAP_HIGH`` in every lane (a new generated case),
+- bit 11 of the band-statistics line counter, which needs a frame of more than 2,048 lines,
+- ``lines_seen`` in the line store not cleared at frame start (only adds reads that restart lines never use),
+- ``axi_irq`` without reset (falls within the allowed lag).
