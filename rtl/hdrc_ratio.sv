@@ -35,12 +35,40 @@ module hdrc_ratio
     sample_lg <= p5_lg;
   end
 
+  // band compare against local copies of the bounds, a stage ahead of the sums
+  tag_t        band_tag;
+  logic [15:0] low_bound;
+  logic [15:0] high_bound;
+  logic [3:0]  in_band;
+  logic [63:0] band_hg;
+  logic [63:0] band_lg;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_tag   <= '0;
+      low_bound  <= 16'd0;
+      high_bound <= 16'd0;
+      in_band    <= 4'd0;
+    end else begin
+      band_tag   <= sample_tag;
+      low_bound  <= overlap_low;
+      high_bound <= overlap_high;
+      for (int lane = 0; lane < 4; lane++) begin
+        in_band[lane] <= sample_tag.valid & ~sample_tag.ob & (sample_hg[16*lane +: 16] >= low_bound) & (sample_hg[16*lane +: 16] <= high_bound);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    band_hg <= sample_hg;
+    band_lg <= sample_lg;
+  end
+
   logic unused_tag;
 
-  assign unused_tag = ^{sample_tag.first, sample_tag.group, sample_tag.line, sample_tag.line_end, sample_tag.groups};
+  assign unused_tag = ^{band_tag.valid, band_tag.first, band_tag.group, band_tag.ob, band_tag.line, band_tag.line_end, band_tag.groups};
 
   // overlap pixels summed over the four lanes
-  logic [3:0]  in_band;
   logic [17:0] lane_hg [4];
   logic [17:0] lane_lg [4];
   logic [2:0]  p6_count;
@@ -49,9 +77,8 @@ module hdrc_ratio
   logic        p6_clear;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    assign in_band[lane]  = sample_tag.valid & ~sample_tag.ob & (sample_hg[16*lane +: 16] >= overlap_low) & (sample_hg[16*lane +: 16] <= overlap_high);
-    assign lane_hg[lane] = in_band[lane] ? {2'b0, sample_hg[16*lane +: 16]} : 18'd0;
-    assign lane_lg[lane] = in_band[lane] ? {2'b0, sample_lg[16*lane +: 16]} : 18'd0;
+    assign lane_hg[lane] = in_band[lane] ? {2'b0, band_hg[16*lane +: 16]} : 18'd0;
+    assign lane_lg[lane] = in_band[lane] ? {2'b0, band_lg[16*lane +: 16]} : 18'd0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -64,7 +91,7 @@ module hdrc_ratio
       p6_count <= 3'(in_band[0]) + 3'(in_band[1]) + 3'(in_band[2]) + 3'(in_band[3]);
       p6_hg    <= lane_hg[0] + lane_hg[1] + lane_hg[2] + lane_hg[3];
       p6_lg    <= lane_lg[0] + lane_lg[1] + lane_lg[2] + lane_lg[3];
-      p6_clear <= sample_tag.frame_start;
+      p6_clear <= band_tag.frame_start;
     end
   end
 
@@ -149,12 +176,12 @@ module hdrc_ratio
       frame_ratio_min  <= 16'd0;
       frame_ratio_max  <= 16'd0;
     end else begin
-      if ((sample_tag.frame_start || settings_pending) && !busy) begin
+      if ((band_tag.frame_start || settings_pending) && !busy) begin
         frame_min_count <= min_count;
         frame_ratio_min <= ratio_min;
         frame_ratio_max <= ratio_max;
       end
-      settings_pending <= (sample_tag.frame_start | settings_pending) & busy;
+      settings_pending <= (band_tag.frame_start | settings_pending) & busy;
     end
   end
 
@@ -180,7 +207,7 @@ module hdrc_ratio
       busy  <= 1'b0;
       steps <= 5'd0;
     end else begin
-      if (sample_tag.frame_end && !busy) begin
+      if (band_tag.frame_end && !busy) begin
         busy  <= 1'b1;
         steps <= 5'd16;
       end else if (finish) begin
@@ -192,7 +219,7 @@ module hdrc_ratio
   end
 
   always_ff @(posedge clk) begin
-    if (sample_tag.frame_end && !busy) begin
+    if (band_tag.frame_end && !busy) begin
       divisor      <= sum_lg;
       remainder    <= {5'b0, sum_hg[39:5]};
       dividend_low <= sum_hg[4:0];
