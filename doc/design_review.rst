@@ -41,7 +41,7 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - After a core reset the first OB line subtracts never-written offsets, and X reaches the prediction loop and ``cod_valid``.
      - medium
      - Offsets beyond the loaded count subtract zero and load directly; the line above is unused in restart lines.
-     - four-state simulation after reset, gate simulation from random memory contents
+     - ``make four-state`` (Icarus, unknown memories, every control output known after reset); gate simulation from random starts in sign-off (not run yet)
    * - R7
      - A dark frame gives 0/0 and the maximum ratio for the next frame.
      - medium
@@ -56,22 +56,22 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - Clock gates that close in blanking freeze the pipeline before the last pixel's length is counted.
      - medium
      - Each gate's enable follows the valid bits of its own stages; the IIR path stays open three cycles past the OB line.
-     - turnaround assertion in the RTL during every run, ``frames``
+     - turnaround assertion in ``hdrc_rate_ctrl`` during every bench run (the step is in effect 17 cycles after the last pixel), ``frames``
    * - R10
      - Peak power priced with the Liberty access energies is 132 mW of macro power, above the plan's 100 mW.
      - medium
      - The grid is sized for 165 mA a rail; power runs add the access power of macros idle by function.
-     - grid report at the peak workload (not run yet)
+     - ``make grid-report`` and ``make current-density`` on the sign-off run at the peak workload (not run on a routed design yet)
    * - R11
      - The widest macro row needs about 3.97 mm of core width, more than 53% at 2:1 gives.
      - medium
      - The core width is set by that row, the aspect ratio may reach 2.1:1, and the band statistics move to the north strip.
-     - floorplan check in CI, first global route
+     - ``make check-floorplan`` in CI; global route not run yet
    * - R12
      - The two-port 1024x32 read takes 7.55 ns at the slow corner, so its capture path needs 8.6 ns.
      - low
      - Reads are captured at the macro pins and the macros are clocked at least 0.8 ns early.
-     - clock-lead script and P2 capture slack (not run yet)
+     - macro clock lead reported by ``flow/clock_checks.tcl`` after the clock tree, P2 capture slack per mode (placed: +1.15 ns before the lead)
    * - S1
      - A FIFO overflow drops the word that carries ``cod_eol``, and a dropped last line of a frame loses ``cod_eof``, so the writer joins lines or frames.
      - high
