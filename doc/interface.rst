@@ -233,7 +233,7 @@ A marker word stands for lines that were dropped whole because the FIFO was full
    * - 31:28
      - Type, 3
    * - 63:32
-     - Number of lines of the frame dropped whole since the previous word of the stream
+     - Number of lines of the frame dropped whole since the previous word of the stream, saturating at 65,535
    * - 127:64
      - Zero
 

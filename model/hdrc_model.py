@@ -331,7 +331,7 @@ def trailer_word(pixels, truncated, end_of_frame, line, bits):
 
 
 def marker_word(line, dropped):
-    return (1 << 14) | (1 << 15) | ((line & 0xFFF) << 16) | (TYPE_MARKER << 28) | (dropped << 32)
+    return (1 << 14) | (1 << 15) | ((line & 0xFFF) << 16) | (TYPE_MARKER << 28) | (min(dropped, 0xFFFF) << 32)
 
 
 # frame

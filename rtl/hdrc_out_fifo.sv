@@ -39,10 +39,10 @@ module hdrc_out_fifo
   logic         line_dropped;
   logic         truncated;
   logic         marker_pending;
-  logic [31:0]  dropped_count;
+  logic [15:0]  dropped_count;
   logic [11:0]  dropped_line;
   logic         next_pending;
-  logic [31:0]  next_count;
+  logic [15:0]  next_count;
   logic [11:0]  next_line;
 
   logic [8:0]   write_pointer;
@@ -93,7 +93,7 @@ module hdrc_out_fifo
   assign marker_write   = marker_pending & ~line_open & ~line_dropped & ~is_header & room_for_one & ~queue_full & ~stopped;
   assign write          = header_accept | data_accept | trailer_accept | marker_write;
 
-  assign marker_word = {64'd0, dropped_count, 4'd3, dropped_line, 2'b11, 14'd0};
+  assign marker_word = {64'd0, 16'd0, dropped_count, 4'd3, dropped_line, 2'b11, 14'd0};
 
   always_comb begin
     if (marker_write) begin
@@ -111,10 +111,10 @@ module hdrc_out_fifo
       line_dropped   <= 1'b0;
       truncated      <= 1'b0;
       marker_pending <= 1'b0;
-      dropped_count  <= 32'd0;
+      dropped_count  <= 16'd0;
       dropped_line   <= 12'd0;
       next_pending   <= 1'b0;
-      next_count     <= 32'd0;
+      next_count     <= 16'd0;
       next_line      <= 12'd0;
       line_closed    <= 1'b0;
       line_lost      <= 1'b0;
@@ -123,9 +123,9 @@ module hdrc_out_fifo
       line_dropped   <= 1'b0;
       truncated      <= 1'b0;
       marker_pending <= 1'b0;
-      dropped_count  <= 32'd0;
+      dropped_count  <= 16'd0;
       next_pending   <= 1'b0;
-      next_count     <= 32'd0;
+      next_count     <= 16'd0;
       line_closed    <= 1'b0;
       line_lost      <= 1'b0;
     end else begin
@@ -137,14 +137,14 @@ module hdrc_out_fifo
         truncated <= 1'b0;
         if (header_accept) begin
           line_open     <= 1'b1;
-          dropped_count <= 32'd0;
+          dropped_count <= 16'd0;
         end else if (marker_pending) begin
           line_dropped <= 1'b1;
-          next_count   <= next_count + 32'd1;
+          next_count   <= next_count + {15'd0, ~&next_count};
           next_line    <= word_data[11:0];
         end else begin
           line_dropped  <= 1'b1;
-          dropped_count <= dropped_count + 32'd1;
+          dropped_count <= dropped_count + {15'd0, ~&dropped_count};
           dropped_line  <= word_data[11:0];
         end
       end
@@ -171,7 +171,7 @@ module hdrc_out_fifo
         dropped_count  <= next_count;
         dropped_line   <= next_line;
         next_pending   <= 1'b0;
-        next_count     <= 32'd0;
+        next_count     <= 16'd0;
       end
     end
   end
