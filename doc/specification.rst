@@ -246,7 +246,7 @@ The plan estimated about 31,000 logic cells. The first synthesis of the complete
 Floorplan
 ---------
 
-The die is a rectangle of about 2:1 at 53% utilization (cells, taps and macros over the core). The outline is derived by the floorplan script from the cell area after synthesis and scan insertion, raised by 17% for the clock tree and repair, and it stays provisional until RTL freeze. The present outline has a core of 4016.64 x 2010.96 um in a die of 4036.80 x 2033.64 um. The macros take 3.26 mm2 and the widest macro row (two offset macros, a gain macro, a line macro and a FIFO macro with their channels) needs 3948 um, so here the width follows from the area.
+The die is a rectangle of about 2:1 at 53% utilization (cells, taps and macros over the core). The outline is derived by the floorplan script from the cell area after synthesis and scan insertion, raised by 17% for the clock tree and repair, and it stays provisional until RTL freeze. The present outline (run p4) has a core of 4020.00 x 2010.96 um in a die of 4040.16 x 2033.64 um. The macros take 3.26 mm2 and the widest macro row (two offset macros, a gain macro, a line macro and a FIFO macro with their channels) needs 3948 um, so here the width follows from the area.
 
 The pixel input and the coded output are on the south edge in the neighbours' order, and the AXI port, clocks, resets and test pins on the north edge. Above a south band of about 0.5 mm that holds the pixel pipeline, the macros stand in four columns in pipeline order: offsets (2 x 2), gains, the three line macros and the four FIFO macros. The band statistics sit in the north strip, where the control logic is. Every macro is placed R0 or MY, so that its pins face south onto the band or onto a 60 um channel under the macro above. Routing uses Metal1 to TopMetal1, and TopMetal2 belongs to the chip.
 

@@ -56,6 +56,26 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - not run
      - 1,004,357
      - 54,542
+   * - :doc:`p3 <p3_p4_placement>`
+     - a8dab28
+     - placement and repair
+     - -0.956
+     - -2.92
+     - +0.024
+     - placement 0.099, no global route
+     - not run
+     - 
+     - 
+   * - :doc:`p4 <p3_p4_placement>`
+     - c04f26c
+     - placement and repair
+     - +0.026
+     - 0
+     - +0.026
+     - placement 0.099, no global route
+     - not run
+     - 1,009,951
+     - 54,192
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
 

@@ -2,7 +2,7 @@
 
 Larch-HDRC is the dual-gain HDR fusion and raw compression block of a cinema camera sensor-interface chip. It takes four dual-gain pixels a cycle from the sensor receiver, removes the black level of each column, applies per-column gains, fuses high and low gain into one 12-bit log-encoded value per pixel, predicts and quantizes every pixel, and packs length-limited Golomb-Rice codes into 128-bit words for the frame writer. It is one flat block in IHP SG13G2 with fifteen SRAM macros, a 100 MHz core clock and an AXI4-Lite control port at 50 MHz.
 
-![Placed design, run p2](runs/placement.png)
+![Placed design, run p4](runs/placement.png)
 
 The design is **not signed off**. The RTL, the testbench and the flow through placement are complete; the clock tree, routing and the sign-off run are open.
 
@@ -10,13 +10,13 @@ The design is **not signed off**. The RTL, the testbench and the flow through pl
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 | -0.028 ns after placement (ideal clocks) | p2 |
-| Hold, slow and fast, every mode, 50 ps uncertainty | slack >= 0 | +0.026 ns after placement (ideal clocks) | p2 |
+| Core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 | +0.026 ns after placement (ideal clocks), every mode | p4 |
+| Hold, slow and fast, every mode, 50 ps uncertainty | slack >= 0 | +0.026 ns after placement (ideal clocks) | p4 |
 | Sustained line rate, peak workload | <= 1,056 cycles a line | 1,056 (`FIGURE line_cycles`) | bench `test=workload` |
 | Rate turnaround | <= 24 cycles | asserted in the RTL in every bench run | bench, all runs |
 | Logic cells | about 31,000 | 54,378 at `COEF_WIDTH` 10 | s1 |
-| Utilization | 53% | 53% | p2 |
-| Aspect ratio | about 2:1 | 2.00:1 (core 4016.6 x 2011.0 um) | p2 |
+| Utilization | 53% | 53% | p4 |
+| Aspect ratio | about 2:1 | 2.00:1 (core 4020.0 x 2011.0 um) | p4 |
 | Static IR drop a rail at peak | <= 1.6% | not measured yet | |
 | Current density at 1.25 x peak | <= 70% of the LEF limit | not measured yet | |
 | DRC and LVS | clean | not run yet | |
