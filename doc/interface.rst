@@ -398,7 +398,7 @@ Each reset is brought into its own clock domain through a two-stage synchronizer
      - Core-side accesses work from the first ``axi_clk`` cycle after the core has left reset
    * - ``axi_rst_n`` falls
      - A frame that starts while the AXI reset is requested or asserted loads ENABLE as 0 and is ignored. The current frame is finished
-     - Ready and valid outputs fall within 2 ``axi_clk`` cycles. Configuration registers are cleared within 3 ``axi_clk`` cycles. A transaction in progress is discarded
+     - Ready and valid outputs fall within 3 ``axi_clk`` cycles. Configuration registers are cleared within 4 ``axi_clk`` cycles. A transaction in progress is discarded
    * - ``axi_rst_n`` rises
      - No effect until the next frame start
      - The slave accepts transfers no more than 5 ``axi_clk`` cycles later
