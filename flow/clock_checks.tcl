@@ -72,5 +72,7 @@ proc report_macro_lead {file} {
   }
   puts $out [format "worst lead %.3f ns, wanted %.2f ns" $worst $::macro_clock_lead]
   close $out
-  puts [format "macro clock lead: worst %.3f ns at slow with derates, wanted %.2f ns" $worst $::macro_clock_lead]
+  set verdict [expr {$worst ne "" && $worst >= $::macro_clock_lead ? "clean" : "SHORT"}]
+  puts [format "FLOW-CHECK macro clock lead: %s, worst %.3f ns at slow with derates, wanted %.2f ns" $verdict $worst $::macro_clock_lead]
+  return $worst
 }

@@ -23,44 +23,83 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $cts_buffers \
   -distance_between_buffers $cts_buf_distance -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# early macro branch: one buffer at the port, one a column, one a macro
+# early macro branch: a buffer at the port, repeaters along the control strip to each macro column,
+# and down each column a repeater in the channel under every macro, which also drives that macro's leaf.
+# The clock wires are too resistive to cross the die unbuffered (about 3 ns over 2 mm at slow).
 proc add_buffer {name master input x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
   $inst setLocation [um $x] [um $y]
   $inst setPlacementStatus PLACED
   return $output
 }
+set core [$block getCoreArea]
+set strip_y [expr {[to_um [$core yMax]] - 20.0}]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set root [add_buffer clk_macro_root sg13g2_buf_16 $clock_net [to_um [$port_box xMin]] [to_um [$port_box yMin]]]
+set root_x [to_um [$port_box xMin]]
+set root [add_buffer clk_macro_root sg13g2_buf_16 $clock_net $root_x $strip_y]
+
 set columns [dict create]
 foreach term $macro_clock_pins {
   set inst [$term getInst]
-  dict lappend columns [[$inst getMaster] getName]:[expr {[lindex [$inst getLocation] 0]}] $term
+  set box [$inst getBBox]
+  dict lappend columns [[$inst getMaster] getName]:[$box xMin] $term
 }
-set index 0
+
+# trunk repeaters: west and east of the port, nearest column first
+set repeater_step 450.0
+set trunk_index 0
+foreach side {west east} {
+  set sorted {}
+  dict for {column terms} $columns {
+    set box [[[lindex $terms 0] getInst] getBBox]
+    set x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {($side eq "west") == ($x < $root_x)} {
+      lappend sorted [list [expr {abs($x - $root_x)}] $x $column]
+    }
+  }
+  set net $root
+  set here $root_x
+  foreach entry [lsort -real -index 0 $sorted] {
+    lassign $entry distance x column
+    while {abs($x - $here) > $repeater_step} {
+      set here [expr {$x < $here ? $here - $repeater_step : $here + $repeater_step}]
+      set net [add_buffer clk_macro_trunk_$trunk_index sg13g2_buf_16 $net $here $strip_y]
+      incr trunk_index
+    }
+    dict set column_feed $column [list $net $x]
+  }
+}
+
+# column chains, top macro first
+set column_index 0
 dict for {column terms} $columns {
-  set first [[lindex $terms 0] getInst]
-  set box [$first getBBox]
-  set column_net [add_buffer clk_macro_column_$index sg13g2_buf_8 $root [to_um [$box xMin]] [to_um [$box yMax]]]
+  lassign [dict get $column_feed $column] net x
   set by_macro [dict create]
   foreach term $terms {
     dict lappend by_macro [[$term getInst] getName] $term
   }
-  set macro_index 0
+  set order {}
   dict for {name macro_terms} $by_macro {
-    set box [[[lindex $macro_terms 0] getInst] getBBox]
-    set macro_net [add_buffer clk_macro_${index}_$macro_index sg13g2_buf_4 $column_net \
-      [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [expr {[to_um [$box yMin]] - 12.0}]]
-    foreach term $macro_terms {
-      $term connect $macro_net
+    lappend order [list [to_um [[[[lindex $macro_terms 0] getInst] getBBox] yMin]] $name]
+  }
+  set net [add_buffer clk_macro_column_$column_index sg13g2_buf_16 $net $x $strip_y]
+  set macro_index 0
+  foreach entry [lsort -real -decreasing -index 0 $order] {
+    lassign $entry bottom name
+    set repeater [add_buffer clk_macro_${column_index}_$macro_index sg13g2_buf_8 $net $x [expr {$bottom - 20.0}]]
+    set leaf [add_buffer clk_macro_leaf_${column_index}_$macro_index sg13g2_buf_4 $repeater $x [expr {$bottom - 12.0}]]
+    foreach term [dict get $by_macro $name] {
+      $term connect $leaf
     }
+    set net $repeater
     incr macro_index
   }
-  incr index
+  incr column_index
 }
 detailed_placement
 
@@ -79,7 +118,7 @@ for {set step 0} {$step < 24} {incr step} {
     [mean_clock_arrival clk slow] [mean_clock_arrival axi_clk slow]]
   if {$gap < $clock_balance_step} break
   set cell [expr {$gap > 4 * $clock_balance_step ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_4"}]
-  insert_buffer -buffer_cell $cell -net [[$block findBTerm axi_clk] getNet] -buffer_name axi_clk_balance_$step \
+  insert_buffer -buffer_cell $cell -net [[[$block findBTerm axi_clk] getNet] getName] -buffer_name axi_clk_balance_$step \
     -location [list [expr {[to_um [$port_box xMin]] + 5.0 * $step}] [expr {[to_um [$port_box yMin]] - 20.0}]]
   estimate_parasitics -placement
 }
@@ -87,7 +126,12 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew
 report_macro_lead $build_dir/4_cts_macro_lead.rpt
+save_stage 4_1_cts_tree
 
+# the tree step moves clock gates, up to 1.5 mm from the logic that drives their enables,
+# so slew and load are repaired again
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -96,5 +140,10 @@ global_connect
 
 estimate_parasitics -placement
 report_stage 4_cts
-report_macro_lead $build_dir/4_cts_macro_lead.rpt
+set lead [report_macro_lead $build_dir/4_cts_macro_lead.rpt]
 save_stage 4_cts
+
+# a short lead stops the flow here, and make then removes the database
+if {$lead < $macro_clock_lead} {
+  error "macro clock lead [format %.3f $lead] ns is short of $macro_clock_lead ns"
+}

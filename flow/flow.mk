@@ -41,7 +41,10 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_1_global_place.odb flow/place.tcl flo
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb flow/cts.tcl
 	$(call run_openroad,flow/cts.tcl,4_cts)
 
-$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb flow/route.tcl
+$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl
+	$(call run_openroad,flow/global_route.tcl,5_1_global_route)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/route.tcl
 	$(call run_openroad,flow/route.tcl,5_route)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb flow/finish.tcl
@@ -51,11 +54,12 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/stream.py
 	klayout -zz -r flow/stream.py -rd def_file=$(FLOW_BUILD)/6_final.def -rd out_file=$@ \
 	  > $(FLOW_BUILD)/6_stream.log 2>&1 || { tail -n 40 $(FLOW_BUILD)/6_stream.log; exit 1; }
 
-.PHONY: synth floorplan place cts route finish gds flow-ci check-floorplan eco
+.PHONY: synth floorplan place cts global-route route finish gds flow-ci check-floorplan eco
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_3_pdn.odb
 place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
+global-route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_route.odb
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds

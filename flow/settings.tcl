@@ -80,7 +80,7 @@ set scan_band 40.0
 # clock tree
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
-set cts_buf_distance 100
+set cts_buf_distance 200
 set cts_cluster_diameter 60
 set macro_clock_lead 0.8
 set clock_balance_step 0.08
@@ -88,7 +88,9 @@ set clock_balance_step 0.08
 # routing
 set min_route_layer Metal2
 set max_route_layer TopMetal1
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Metal4 in the gaps and TopMetal1 over the macros carry every vertical wire across the macro field,
+# so they keep nearly all their capacity: at 0.15 both overflowed over the gain and line store columns
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.05 Metal5 0.1 TopMetal1 0.0}
 
 # finishing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

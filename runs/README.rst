@@ -76,6 +76,16 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - not run
      - 1,009,951
      - 54,192
+   * - :doc:`r1 <r1_first_route>`
+     - a8dab28
+     - detailed route, pass 5 (stopped)
+     - -1.934 (global route)
+     - -117.4
+     - -0.565
+     - global route 31
+     - 8,346 router violations
+     - 1,128,431
+     - 
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
 

@@ -58,3 +58,18 @@ reason = "scan flops and chains are added by the flow after synthesis"
 [power]
 workload = "test=workload"
 mode = "func"
+
+# Access power that the workload leaves out, so that the grid sees every macro accessed every cycle
+# (both ports of the two-port macros). Each figure is the typical Liberty access energy at 100 MHz less
+# what the workload spends in its 17,426 cycles, averaged over the instances of the macro:
+#   2P 1024x32 offsets, 16,384 reads at 48.27 pJ and 4,096 writes at 58.92 pJ, peak 10.72 mW
+#   1P 1024x64 gains, 16,384 reads at 91.83 pJ, peak 9.18 mW
+#   1P 1024x64 line stores, 4,096 to 5,120 reads and 5,120 to 6,144 writes at 110.92 pJ,
+#   peak 10.14 mW at the mean of a read and a write
+#   2P 512x32 FIFO, 4,257 reads at 36.01 pJ and 4,257 writes at 42.32 pJ, peak 7.83 mW
+#   1P 1024x32 band statistics, 4 writes in all, peak 4.83 mW at a read
+# That adds 66.0 mW to the workload's 66.6 mW, 132.6 mW of access power in all.
+macro_mw.RM_IHPSG13_2P_1024x32_c2_bm_bist = 4.80
+macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 2.71
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 5.92
+macro_mw.RM_IHPSG13_1P_1024x32_c2_bm_bist = 4.83

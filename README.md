@@ -4,14 +4,16 @@ Larch-HDRC is the dual-gain HDR fusion and raw compression block of a cinema cam
 
 ![Placed design, run p4](runs/placement.png)
 
-The design is **not signed off**. The RTL, the testbench and the flow through placement are complete; the clock tree, routing and the sign-off run are open.
+The design is **not signed off**. The RTL, the testbench and the flow through placement are complete and placement meets timing. A first clock tree and global route have run (r1), but detailed routing has not converged, so there is no GDS and no whole sign-off run yet. The open sign-off items stand in `signoff/pending`.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 | +0.026 ns after placement (ideal clocks), every mode | p4 |
-| Hold, slow and fast, every mode, 50 ps uncertainty | slack >= 0 | +0.026 ns after placement (ideal clocks) | p4 |
+| Setup after global route | slack >= 0 | -1.934 ns (prediction loop of coder lane 0) | r1 |
+| Hold, slow and fast, every mode, 50 ps uncertainty | slack >= 0 | +0.026 ns after placement (ideal clocks), -0.565 ns at global route before hold repair | p4, r1 |
+| Macro clock ahead of its capture flops | >= 0.8 ns after OCV | 0.817 ns | r1 |
 | Sustained line rate, peak workload | <= 1,056 cycles a line | 1,056 (`FIGURE line_cycles`) | bench `test=workload` |
 | Rate turnaround | <= 24 cycles | asserted in the RTL in every bench run | bench, all runs |
 | Logic cells | about 31,000 | 54,378 at `COEF_WIDTH` 10 | s1 |
@@ -19,9 +21,9 @@ The design is **not signed off**. The RTL, the testbench and the flow through pl
 | Aspect ratio | about 2:1 | 2.00:1 (core 4020.0 x 2011.0 um) | p4 |
 | Static IR drop a rail at peak | <= 1.6% | not measured yet | |
 | Current density at 1.25 x peak | <= 70% of the LEF limit | not measured yet | |
-| DRC and LVS | clean | not run yet | |
+| DRC and LVS | clean | not run yet (8,346 router violations when routing was stopped) | r1 |
 
-Runs are recorded in [runs/](runs/README.rst). Open items of the sign-off stand in `signoff/pending` once a full run has been made.
+Runs are recorded in [runs/](runs/README.rst). The figures of r1 come from a layout one RTL commit older than the current one (a8dab28, before the 16-bit dropped-line count).
 
 ## Tools
 
