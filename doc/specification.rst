@@ -80,11 +80,11 @@ Pipeline
      - ``hdrc_fusion_lane``
      - Low-gain scaling by the ratio; blend weight. ``hdrc_ratio`` registers the P5 values beside itself and forms the overlap sums in P7 and P8
    * - P8, P9
-     - ``hdrc_fusion_lane``
-     - Blend
+     - ``hdrc_fusion_lane``, ``hdrc_line_store``
+     - Blend; line-above words read in P9 and captured in flops at the macro pins
    * - P10, P11
      - ``hdrc_fusion_lane``, ``hdrc_line_store``
-     - Log encode; line-above words read and captured
+     - Log encode; line-above word selected in P10 and registered beside the coder lanes
    * - P12
      - ``hdrc_coder_lane``
      - Prediction, quantization and reconstruction in one cycle, fed back to the same lane

@@ -3,6 +3,7 @@ module hdrc_black
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        reset_request,
   input  logic        scan_en,
   input  logic [2:0]  iir_shift,
   input  tag_t        p0_tag,
@@ -177,10 +178,12 @@ module hdrc_black
   // write-back path, clocked only around ob pixels
   assign write_gate_enable = (p2_tag.valid & p2_tag.ob) | write_enable;
 
-  // the gate stays open in reset, so the gated flops are cleared even without a reset edge
+  // open while a reset is requested, so the gated flops are cleared even without
+  // a reset edge. The request leads the reset by two cycles and comes from a flop,
+  // so no reset path reaches the enable of a gate clocked ahead of its registers
   hdrc_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (write_gate_enable | ~rst_n),
+    .enable      (write_gate_enable | reset_request),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );

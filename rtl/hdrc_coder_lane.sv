@@ -3,6 +3,7 @@ module hdrc_coder_lane
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        reset_request,
   input  logic        scan_en,
   input  logic [2:0]  next_step,
   input  logic        next_restart,
@@ -96,10 +97,12 @@ module hdrc_coder_lane
                      | p13_tag.valid | p13_tag.frame_start | p13_tag.line_end | p13_tag.frame_end
                      | p14_tag.valid | p14_tag.frame_start | p14_tag.line_end | p14_tag.frame_end;
 
-  // the gate stays open in reset, so the gated flops are cleared even without a reset edge
+  // open while a reset is requested, so the gated flops are cleared even without
+  // a reset edge. The request leads the reset by two cycles and comes from a flop,
+  // so no reset path reaches the enable of a gate clocked ahead of its registers
   hdrc_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (gate_enable | ~rst_n),
+    .enable      (gate_enable | reset_request),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );

@@ -5,6 +5,7 @@ module hdrc_fusion_lane
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  reset_request,
   input  logic                  scan_en,
   input  logic [15:0]           ratio,
   input  logic [15:0]           blend_start,
@@ -17,7 +18,7 @@ module hdrc_fusion_lane
   output tag_t                  p5_tag,
   output logic [15:0]           p5_hg,
   output logic [15:0]           p5_lg,
-  output tag_t                  p9_tag,
+  output tag_t                  p8_tag,
   output tag_t                  p11_tag,
   output logic [11:0]           p11_y
 );
@@ -30,7 +31,7 @@ module hdrc_fusion_lane
   tag_t p4_tag;
   tag_t p6_tag;
   tag_t p7_tag;
-  tag_t p8_tag;
+  tag_t p9_tag;
   tag_t p10_tag;
 
   logic lane_clk;
@@ -50,10 +51,12 @@ module hdrc_fusion_lane
   assign stage_busy[8] = p11_tag.valid | p11_tag.frame_start | p11_tag.line_end | p11_tag.frame_end;
   assign lane_enable   = |stage_busy;
 
-  // the gate stays open in reset, so the gated flops are cleared even without a reset edge
+  // open while a reset is requested, so the gated flops are cleared even without
+  // a reset edge. The request leads the reset by two cycles and comes from a flop,
+  // so no reset path reaches the enable of a gate clocked ahead of its registers
   hdrc_clock_gate u_lane_gate (
     .clk         (clk),
-    .enable      (lane_enable | ~rst_n),
+    .enable      (lane_enable | reset_request),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );

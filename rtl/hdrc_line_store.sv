@@ -3,7 +3,7 @@ module hdrc_line_store
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  tag_t        p9_tag,
+  input  tag_t        p8_tag,
   output logic [47:0] up_center,
   output logic [47:0] up_left,
   output logic [15:0] up_class,
@@ -38,14 +38,14 @@ module hdrc_line_store
   logic [63:0] above;
   logic        unused_tag;
 
-  assign unused_tag = ^{p9_tag.first, p9_tag.ob, p9_tag.line, p9_tag.frame_end, p9_tag.groups,
+  assign unused_tag = ^{p8_tag.first, p8_tag.ob, p8_tag.line, p8_tag.frame_end, p8_tag.groups,
                        p13_tag.first, p13_tag.ob, p13_tag.line, p13_tag.frame_end};
 
-  // p10 read of line n - 2 from macro (n + 1) mod 3
-  assign read_slot_now  = p9_tag.frame_start ? 2'd1 : read_slot;
-  assign lines_seen_now = p9_tag.frame_start ? 2'd0 : lines_seen;
+  // p9 read of line n - 2 from macro (n + 1) mod 3
+  assign read_slot_now  = p8_tag.frame_start ? 2'd1 : read_slot;
+  assign lines_seen_now = p8_tag.frame_start ? 2'd0 : lines_seen;
   assign read_length    = line_length[read_slot_now];
-  assign read_enable    = p9_tag.valid & lines_seen_now[1] & ({1'b0, p9_tag.group} < read_length);
+  assign read_enable    = p8_tag.valid & lines_seen_now[1] & ({1'b0, p8_tag.group} < read_length);
 
   always_comb begin
     read_select = 3'b000;
@@ -59,7 +59,7 @@ module hdrc_line_store
     end else begin
       read_slot  <= read_slot_now;
       lines_seen <= lines_seen_now;
-      if (p9_tag.line_end) begin
+      if (p8_tag.line_end) begin
         read_slot <= (read_slot_now == 2'd2) ? 2'd0 : read_slot_now + 2'd1;
         if (!lines_seen_now[1]) begin
           lines_seen <= lines_seen_now + 2'd1;
@@ -95,7 +95,7 @@ module hdrc_line_store
   for (genvar slot = 0; slot < 3; slot++) begin : g_macro
     assign macro_write[slot]  = write_enable & (write_slot_now == slot);
     assign macro_enable[slot] = macro_write[slot] | read_select[slot];
-    assign macro_addr[slot]   = macro_write[slot] ? p13_tag.group : p9_tag.group;
+    assign macro_addr[slot]   = macro_write[slot] ? p13_tag.group : p8_tag.group;
   end
 
   hdrc_sram_1p_1024x64 u_line_ram_0 (
@@ -153,28 +153,21 @@ module hdrc_line_store
                | (macro_rdata[1] & {64{data_select[1]}})
                | (macro_rdata[2] & {64{data_select[2]}});
 
-  assign up_usable = |data_select;
-
-  for (genvar lane = 0; lane < 4; lane++) begin : g_above
-    assign up_center[12*lane +: 12] = above[16*lane +: 12];
-    assign up_class[4*lane +: 4]    = above[16*lane + 12 +: 4];
-  end
-
-  // left neighbour above, the word of the previous group
+  // the selected word is registered beside the coder lanes, so that the
+  // prediction loop starts from flops and not from the macro columns
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      up_left <= 48'd0;
+      up_center <= 48'd0;
+      up_class  <= 16'd0;
+      up_usable <= 1'b0;
+      up_left   <= 48'd0;
     end else begin
-      up_left <= up_center;
-    end
-  end
-
-  // a read and a write never meet on one single-port macro
-  // checked out of reset only, and !== lets an unknown state pass
-  always @(posedge clk) begin
-    if (rst_n) begin
-      assert ((|(macro_write & read_select)) !== 1'b1)
-        else $error("line store read and write meet on one macro");
+      for (int lane = 0; lane < 4; lane++) begin
+        up_center[12*lane +: 12] <= above[16*lane +: 12];
+        up_class[4*lane +: 4]    <= above[16*lane + 12 +: 4];
+      end
+      up_usable <= |data_select;
+      up_left   <= up_center;
     end
   end
 

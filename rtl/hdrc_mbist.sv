@@ -3,6 +3,7 @@ module hdrc_mbist
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        reset_request,
   input  logic        scan_en,
 
   input  logic        mbist_en,
@@ -66,10 +67,12 @@ module hdrc_mbist
                      | ((state == IDLE) & request)
                      | ((state == FINISHED) & ~request);
 
-  // open in reset, so the sequencer is cleared even without a reset edge
+  // open while a reset is requested, so the gated flops are cleared even without
+  // a reset edge. The request leads the reset by two cycles and comes from a flop,
+  // so no reset path reaches the enable of a gate clocked ahead of its registers
   hdrc_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (gate_enable | ~rst_n),
+    .enable      (gate_enable | reset_request),
     .test_enable (scan_en),
     .gated_clk   (sequencer_clk)
   );

@@ -278,10 +278,12 @@ module hdrc_regs (
 
   logic shadow_clk;
 
-  // open in reset, so the shadow bank is cleared even without a reset edge
+  // open while a reset is requested, so the gated flops are cleared even without
+  // a reset edge. The request leads the reset by two cycles and comes from a flop,
+  // so no reset path reaches the enable of a gate clocked ahead of its registers
   hdrc_clock_gate u_shadow_gate (
     .clk         (clk),
-    .enable      (frame_start | ~core_rst_n),
+    .enable      (frame_start | core_reset_request),
     .test_enable (scan_en),
     .gated_clk   (shadow_clk)
   );

@@ -153,17 +153,18 @@ module larch_hdrc #(
   logic [63:0] p3_coef_lg;
 
   hdrc_black u_black (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
-    .iir_shift  (cfg_iir_shift),
-    .p0_tag     (p0_tag),
-    .p0_data    (p0_data),
-    .p3_tag     (p3_tag),
-    .p3_hg      (p3_dark_hg),
-    .p3_lg      (p3_dark_lg),
-    .bist       (bist),
-    .bist_fail  (bist_fails[3:0])
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .reset_request (core_reset_request),
+    .scan_en       (scan_en),
+    .iir_shift     (cfg_iir_shift),
+    .p0_tag        (p0_tag),
+    .p0_data       (p0_data),
+    .p3_tag        (p3_tag),
+    .p3_hg         (p3_dark_hg),
+    .p3_lg         (p3_dark_lg),
+    .bist          (bist),
+    .bist_fail     (bist_fails[3:0])
   );
 
   hdrc_gain #(
@@ -191,7 +192,7 @@ module larch_hdrc #(
   // fusion lanes, P4 to P11
   logic [15:0] ratio;
   tag_t        p5_tag;
-  tag_t        p9_tag;
+  tag_t        p8_tag;
   tag_t        p11_tag;
   logic [63:0] p5_gained_hg;
   logic [63:0] p5_gained_lg;
@@ -199,34 +200,35 @@ module larch_hdrc #(
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_fusion
     tag_t lane_p5_tag;
-    tag_t lane_p9_tag;
+    tag_t lane_p8_tag;
     tag_t lane_p11_tag;
 
     hdrc_fusion_lane #(
       .COEF_WIDTH (COEF_WIDTH)
     ) u_lane (
-      .clk         (clk),
-      .rst_n       (core_rst_n),
-      .scan_en     (scan_en),
-      .ratio       (ratio),
-      .blend_start (cfg_blend_start),
-      .blend_shift (cfg_blend_shift),
-      .p3_tag      (p3_tag),
-      .p3_hg       (p3_dark_hg[16*lane +: 16]),
-      .p3_lg       (p3_dark_lg[16*lane +: 16]),
-      .p3_coef_hg  (p3_coef_hg[16*lane +: COEF_WIDTH]),
-      .p3_coef_lg  (p3_coef_lg[16*lane +: COEF_WIDTH]),
-      .p5_tag      (lane_p5_tag),
-      .p5_hg       (p5_gained_hg[16*lane +: 16]),
-      .p5_lg       (p5_gained_lg[16*lane +: 16]),
-      .p9_tag      (lane_p9_tag),
-      .p11_tag     (lane_p11_tag),
-      .p11_y       (p11_y[12*lane +: 12])
+      .clk           (clk),
+      .rst_n         (core_rst_n),
+      .reset_request (core_reset_request),
+      .scan_en       (scan_en),
+      .ratio         (ratio),
+      .blend_start   (cfg_blend_start),
+      .blend_shift   (cfg_blend_shift),
+      .p3_tag        (p3_tag),
+      .p3_hg         (p3_dark_hg[16*lane +: 16]),
+      .p3_lg         (p3_dark_lg[16*lane +: 16]),
+      .p3_coef_hg    (p3_coef_hg[16*lane +: COEF_WIDTH]),
+      .p3_coef_lg    (p3_coef_lg[16*lane +: COEF_WIDTH]),
+      .p5_tag        (lane_p5_tag),
+      .p5_hg         (p5_gained_hg[16*lane +: 16]),
+      .p5_lg         (p5_gained_lg[16*lane +: 16]),
+      .p8_tag        (lane_p8_tag),
+      .p11_tag       (lane_p11_tag),
+      .p11_y         (p11_y[12*lane +: 12])
     );
 
     if (lane == 0) begin : g_tag
       assign p5_tag  = lane_p5_tag;
-      assign p9_tag  = lane_p9_tag;
+      assign p8_tag  = lane_p8_tag;
       assign p11_tag = lane_p11_tag;
     end
   end
@@ -269,7 +271,7 @@ module larch_hdrc #(
   hdrc_line_store u_line_store (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .p9_tag     (p9_tag),
+    .p8_tag     (p8_tag),
     .up_center  (up_center),
     .up_left    (up_left),
     .up_class   (up_class),
@@ -288,25 +290,26 @@ module larch_hdrc #(
     logic       lane_p14_restart;
 
     hdrc_coder_lane u_lane (
-      .clk          (clk),
-      .rst_n        (core_rst_n),
-      .scan_en      (scan_en),
-      .next_step    (next_step),
-      .next_restart (next_restart),
-      .p11_tag      (p11_tag),
-      .p11_y        (p11_y[12*lane +: 12]),
-      .up_center    (up_center[12*lane +: 12]),
-      .up_left      (up_left[12*lane +: 12]),
-      .up_class     (up_class[4*lane +: 4]),
-      .up_usable    (up_usable),
-      .p13_tag      (lane_p13_tag),
-      .p13_recon    (p13_recon[12*lane +: 12]),
-      .p13_class    (p13_class[4*lane +: 4]),
-      .p14_tag      (lane_p14_tag),
-      .p14_step     (lane_p14_step),
-      .p14_restart  (lane_p14_restart),
-      .p14_code     (p14_code[32*lane +: 32]),
-      .p14_length   (p14_length[6*lane +: 6])
+      .clk           (clk),
+      .rst_n         (core_rst_n),
+      .reset_request (core_reset_request),
+      .scan_en       (scan_en),
+      .next_step     (next_step),
+      .next_restart  (next_restart),
+      .p11_tag       (p11_tag),
+      .p11_y         (p11_y[12*lane +: 12]),
+      .up_center     (up_center[12*lane +: 12]),
+      .up_left       (up_left[12*lane +: 12]),
+      .up_class      (up_class[4*lane +: 4]),
+      .up_usable     (up_usable),
+      .p13_tag       (lane_p13_tag),
+      .p13_recon     (p13_recon[12*lane +: 12]),
+      .p13_class     (p13_class[4*lane +: 4]),
+      .p14_tag       (lane_p14_tag),
+      .p14_step      (lane_p14_step),
+      .p14_restart   (lane_p14_restart),
+      .p14_code      (p14_code[32*lane +: 32]),
+      .p14_length    (p14_length[6*lane +: 6])
     );
 
     if (lane == 0) begin : g_tag
@@ -464,6 +467,7 @@ module larch_hdrc #(
   hdrc_mbist u_mbist (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .reset_request (core_reset_request),
     .scan_en       (scan_en),
     .mbist_en      (mbist_en),
     .selftest      (cfg_bist_selftest),
