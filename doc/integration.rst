@@ -47,6 +47,35 @@ Power
 
 The block uses TopMetal1 as its top layer and leaves TopMetal2 to the chip. Each supply is fed from the chip's TopMetal2 grid at five landing pads on TopMetal1: three along the north edge at 1/6, 1/2 and 5/6 of the width, and two at mid-height at 1/3 and 2/3. None lies in the south third, where the chip's straps serve the receiver. The chip must place a TopMetal2 via array on each pad. The block's share of the IR-drop budget is 2% a rail at 1.25 times its peak power, and the chip's own drop adds to it.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final layout into ``build/flow/handoff/``, then reads the abstract, the netlist, the parasitics, the constraints and the models back before it reports success.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``larch_hdrc.gds``
+     - Layout with the kit's cell and macro GDS merged in
+   * - ``larch_hdrc.lef``
+     - Abstract with the outline, the signal pins, the TopMetal1 supply pads and an obstruction over the whole block on Metal1 to TopMetal1
+   * - ``larch_hdrc.v``
+     - Final netlist without supply pins and without fill cells
+   * - ``larch_hdrc_power.v``
+     - The same netlist with ``VDD`` and ``VSS`` on every cell, for LVS and power-aware simulation
+   * - ``larch_hdrc.spef``
+     - Parasitics extracted with the kit's OpenRCX rules
+   * - ``larch_hdrc_func.sdc``, ``larch_hdrc_shift.sdc``, ``larch_hdrc_capture.sdc``, ``larch_hdrc_mbist.sdc``
+     - Constraints of each mode
+   * - ``larch_hdrc_slow.lib``, ``larch_hdrc_typ.lib``, ``larch_hdrc_fast.lib``
+     - Timing models of functional mode
+
+The kit's extraction rules have a single process corner, and the one SPEF file is used at every corner. The SDC files are written by the timing tool from the project's constraints, so every port budget names as its reference pin the register clock pin nearest the mean clock arrival. They are valid with this netlist and SPEF only.
+
+Each timing model is made with only its own corner's libraries loaded, because with several corners loaded the tool gives the fast model the clock-to-output delays of the slow corner. The models are made from the functional constraints without the budgets' driving cell, to avoid counting the chip's driver twice in the setup and hold times. The tool sets port delays, loads and OCV derates aside while it builds a model, and the chip level applies its own. Every model carries the minimum and maximum insertion delay of each clock port (``min_clock_tree_path`` and ``max_clock_tree_path``), against which the chip-level tree is balanced. Scan shift, scan capture and memory test have no model and are timed flat with the netlist, the SPEF and the SDC of the mode.
+
 Software
 --------
 

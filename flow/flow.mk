@@ -79,3 +79,5 @@ flow-ci: place check-floorplan
 
 eco: $(FLOW_BUILD)/6_final.odb flow/eco.tcl
 	$(call run_openroad,flow/eco.tcl,7_eco)
+
+include flow/handoff.mk
