@@ -6,7 +6,7 @@ CHECKS_BUILD ?= build/checks
 
 .PHONY: checks scan-shift current-density grid-report
 
-checks: scan-shift current-density grid-report
+checks: scan-shift current-density grid-report clock-report
 
 # each check first rejects its bad case, then judges the design
 scan-shift:
@@ -43,3 +43,5 @@ grid-report:
 	  { cat $(CHECKS_BUILD)/grid_report_bad.log; echo "grid_report failed on the bad case for another reason"; exit 1; }
 	$(PYTHON) scripts/grid_report.py --signoff $(SIGNOFF_OUT) --density $(CHECKS_BUILD)/current_density/current_density.json \
 	  --out $(CHECKS_BUILD)/grid_report.rst
+
+include scripts/clock_report.mk
