@@ -243,10 +243,33 @@ Size
 
 The plan estimated about 31,000 logic cells. The first synthesis of the complete RTL gave 57,000 logic cells (buffers and ties aside) with 14-bit coefficients and 54,378 with 10-bit ones, so ``COEF_WIDTH`` is 10, the nearest that its accepted range allows. The fusion lanes take about half of the logic, with three multipliers each. The specification's planned size for sign-off is 62,000 cells, which the netlist meets within its bound of 1.5 times.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 905c282, the netlist of run r2. A later RTL change needs a reason from a report, a review finding or a failing test, and is recorded with it in runs/.
+
 Floorplan
 ---------
 
-The die is a rectangle of about 2:1 at 53% utilization (cells, taps and macros over the core). The outline is derived by the floorplan script from the cell area after synthesis and scan insertion, raised by 17% for the clock tree and repair, and it stays provisional until RTL freeze. The present outline (run p4) has a core of 4020.00 x 2010.96 um in a die of 4040.16 x 2033.64 um. The macros take 3.26 mm2 and the widest macro row (two offset macros, a gain macro, a line macro and a FIFO macro with their channels) needs 3948 um, so here the width follows from the area.
+The die is a rectangle of about 2:1 at 53% utilization (cells, taps and macros over the core). The outline was fixed at RTL freeze from run r2, in which the clock tree, taps, tie cells and repair grew the standard-cell area after scan insertion from 878,129 to 1,125,566 um2. With the 3,259,366 um2 of macros, 53% gives the outline below. The widest macro row (two offset macros, a gain macro, a line macro and a FIFO macro with their channels) needs 3,948 um, so the width follows from the area at 2:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core
+     - 4067.52
+     - 2033.64
+     - 8,271,871
+   * - Die
+     - 4087.68
+     - 2056.32
+     - 8,405,578
+
+Run r2 itself was built on the provisional outline before the freeze (core 4022.40 x 2010.96 um, 54.2% after the clock tree).
 
 The pixel input and the coded output are on the south edge in the neighbours' order, and the AXI port, clocks, resets and test pins on the north edge. Above a south band of about 0.5 mm that holds the pixel pipeline, the macros stand in four columns in pipeline order: offsets (2 x 2), gains, the three line macros and the four FIFO macros. The band statistics sit in the north strip, where the control logic is. Every macro is placed R0 or MY, so that its pins face south onto the band or onto a 60 um channel under the macro above. Routing uses Metal1 to TopMetal1, and TopMetal2 belongs to the chip.
 

@@ -8,12 +8,14 @@ set_wire_parasitics
 if {[string match 4_* $stage] || [string match 5_* $stage] || [string match 6_* $stage]} {
   set ::clock_tree_built 1
 }
-read_sdc constraints/$mode.sdc
+
+# port budgets count from the tree's arrivals with wire delays, so parasitics come first
 if {[string match 5_1_* $stage]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
+read_sdc constraints/$mode.sdc
 
 set file $build_dir/${stage}_$mode.rpt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 3 > $file

@@ -3,7 +3,10 @@ set ::clock_tree_built 1
 load_stage 5_1_global_route
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock Metal3-$max_route_layer
-detailed_route -output_drc $build_dir/5_route_drc.rpt -output_maze $build_dir/5_route_maze.log -verbose 1
+
+# The passes stop early while the wires over the macros cannot converge: in run r2 every
+# violation left after the fourth pass lay over a macro, on Metal5 and TopMetal1.
+detailed_route -output_drc $build_dir/5_2_detail_route_drc.rpt -droute_end_iter $route_passes -verbose 1
 save_stage 5_2_detail_route
 
 # diodes where the routed wires break the ratio, then the router again on the nets they touch.
@@ -11,6 +14,6 @@ save_stage 5_2_detail_route
 repair_antennas -iterations 3 -ratio_margin 30
 global_connect
 check_placement
-detailed_route -output_drc $build_dir/5_route_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/5_route_drc.rpt -droute_end_iter $antenna_route_passes -verbose 1
 check_antennas -report_file $build_dir/5_route_antenna.rpt
 save_stage 5_route

@@ -51,8 +51,9 @@ set macro_halo_y 10.0
 set row_min_width 20.0
 set pin_layer Metal2
 set north_pin_pitch 6.0
-# clock tree and repair grow the cell area after scan by about this much
-set tree_repair_growth 1.17
+# clock tree, taps, ties and repair grew the cell area after scan from 878,129 to 1,125,566 um2
+# in run r2, so the frozen outline allows 1.28
+set tree_repair_growth 1.28
 
 # power grid
 set rail_width 0.44
@@ -89,8 +90,14 @@ set clock_balance_step 0.08
 set min_route_layer Metal2
 set max_route_layer TopMetal1
 # Metal4 in the gaps and TopMetal1 over the macros carry every vertical wire across the macro field,
-# so they keep nearly all their capacity: at 0.15 both overflowed over the gain and line store columns
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.05 Metal5 0.1 TopMetal1 0.0}
+# so they keep nearly all their capacity: at 0.15 both overflowed over the gain and line store columns.
+# Metal5 over the macros loses tracks to the grid's Via4 arrays, and detailed routing left 3,500
+# Metal5 shorts there at 0.1. TopMetal1 wires need 1.64 um of width and 1.64 um of space, so
+# only about two of every three of its 2.28 um tracks can carry a wire.
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.05 Metal5 0.3 TopMetal1 0.31}
+# detailed routing passes, first route and after antenna repair
+set route_passes 5
+set antenna_route_passes 3
 
 # finishing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
