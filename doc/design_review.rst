@@ -41,7 +41,7 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - After a core reset the first OB line subtracts never-written offsets, and X reaches the prediction loop and ``cod_valid``.
      - medium
      - Offsets beyond the loaded count subtract zero and load directly; the line above is unused in restart lines.
-     - ``make four-state`` (Icarus, unknown memories, every control output known after reset); gate simulation from random starts in sign-off (not run yet)
+     - ``make four-state`` (Icarus, unknown memories, every control output known after reset); gate simulation from random and all-ones starts in sign-off (22 runs passed on the final netlist of run r2)
    * - R7
      - A dark frame gives 0/0 and the maximum ratio for the next frame.
      - medium
@@ -66,7 +66,7 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - The widest macro row needs about 3.97 mm of core width, more than 53% at 2:1 gives.
      - medium
      - The core width is set by that row, the aspect ratio may reach 2.1:1, and the band statistics move to the north strip.
-     - ``make check-floorplan`` in CI; global route not run yet
+     - ``make check-floorplan`` in CI; the global route of run r2 ended with 512 overflows over the macro field, so the routing part of this item is still open
    * - R12
      - The two-port 1024x32 read takes 7.55 ns at the slow corner, so its capture path needs 8.6 ns.
      - low

@@ -97,7 +97,7 @@ set max_route_layer TopMetal1
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.05 Metal5 0.3 TopMetal1 0.31}
 # detailed routing passes, first route and after antenna repair
 set route_passes 5
-set antenna_route_passes 3
+set antenna_route_passes 1
 
 # finishing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -86,7 +86,17 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 8,346 router violations
      - 1,128,431
      - 
+   * - :doc:`r2 <r2_route>`
+     - 905c282
+     - GDS and whole sign-off run; detailed route stopped after 6 + 1 passes
+     - -8.842 (sign-off); -4.432 at global route
+     - -536.7 (sign-off)
+     - -1.143 (sign-off)
+     - global route 512
+     - 10,207 router violations
+     - 1,125,566 (after the clock tree)
+     - 
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
 
-Verification runs are recorded in :doc:`m1 <m1_mutants>` (mutants and coverage).
+Verification runs are recorded in :doc:`m1 <m1_mutants>` (mutants and coverage). The r2 layout picture is ``layout.png``.

@@ -57,3 +57,55 @@ Detailed route
 --------------
 
 On the global route above (before any repair), detailed routing went from 37,695 violations after the first pass to 18,899, 19,830, 12,636 and 11,777. After the fourth pass every remaining violation but a few hundred lay over a macro: 3,717 Metal5 shorts, 3,567 TopMetal1 spacing errors, 1,819 TopMetal1 shorts and 868 Metal4 shorts against the new obstruction. TopMetal1 wires need 1.64 um of width and 1.64 um of space, so only two of every three of its 2.28 um tracks can be used. TopMetal1 is now derated by 0.31, and the first detailed route stops after five passes, because over the macros it does not converge.
+
+With TopMetal1 derated, global routing on the same placement ended with 512 overflows (173 on TopMetal1, 263 on Metal4) and -4.432 ns. Detailed routing then ran six passes (36,550, 18,961, 18,988, 12,065, 11,343 and 10,789 violations), antenna repair added 1,259 diodes and 15 jumpers, and one more pass left 10,207:
+
+.. code-block:: text
+
+   Viol/Layer      Metal2 Metal3 Metal4   Via4 Metal5 To..a1 To..l1
+   Cut Spacing          0      0      0      7      0      0      0
+   Metal Spacing      157      5     72      0    226      0   3342
+   Short              357    384   1564      2   2578     24   1488
+
+Fill (278,792 cells, no decap) and the GDS followed, so the layout is complete but not clean.
+
+Sign-off
+--------
+
+``signoff run signoff/larch_hdrc.toml`` ran on this layout with every check, in all four modes at the slow, typical and fast corners with extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, bench, coverage
+     - pass
+   * - structure, equiv, crossings, gatesim (final netlist, 22 runs)
+     - pass
+   * - placement, grid, corners, parasitics, constrained, exceptions
+     - pass
+   * - slack
+     - setup -8.842 ns at slow in ``func``, ``capture`` and ``mbist`` (582 endpoints), hold -1.143 ns at slow and -0.593 ns at fast (pixel inputs), recovery -0.430 ns in ``capture``
+   * - clocks
+     - port-register skew 1.109 ns at slow (limit 0.5 ns), clock slew up to 573 ps at typical (limit 150 ps)
+   * - electrical
+     - 380 slew, 119 capacitance and one fanout violation
+   * - antenna
+     - 5 nets over the ratio
+   * - mutants
+     - 25 of 30, one short of the bar
+   * - rtl, macros, power, ir, routing, drc, lvs
+     - not finished when these results were recorded
+
+The worst setup path is again fusion lane 3's low-gain multiplier (``p3_lg[10]`` to ``p4_lg_low[14]``). The hold misses come from the clock tree, whose register arrivals spread over 1.28 ns at slow, with the pixel input flops at the south pins clocked last.
+
+Project's own checks
+--------------------
+
+``make scan-shift`` on the final netlist rejected the cut chain of its bad case and then passed all eight chains (948 and 949 flops on ``clk``, 389 on ``axi_clk``). ``make clock-report`` rejected its late macro clock (-0.193 ns) and then passed: utilization 54.3%, register skew 1.279 ns on ``clk`` and 0.382 ns on ``axi_clk`` at slow, macro clock lead 1.120 ns. ``make current-density`` and ``make grid-report`` read the IR run's output and were not run.
+
+Next
+----
+
+The placement has to keep the pixel pipeline in the south band and leave the channels to each macro's own logic, so that only pixel data crosses the macro field. The trial blockage above shows the direction, but the macros' capture flops must be held beside their macros by name first. The clock tree must then be balanced across band and channels before hold repair, and repair has to run on the routed database.

@@ -2,28 +2,30 @@
 
 Larch-HDRC is the dual-gain HDR fusion and raw compression block of a cinema camera sensor-interface chip. It takes four dual-gain pixels a cycle from the sensor receiver, removes the black level of each column, applies per-column gains, fuses high and low gain into one 12-bit log-encoded value per pixel, predicts and quantizes every pixel, and packs length-limited Golomb-Rice codes into 128-bit words for the frame writer. It is one flat block in IHP SG13G2 with fifteen SRAM macros, a 100 MHz core clock and an AXI4-Lite control port at 50 MHz.
 
-![Placed design, run p4](runs/placement.png)
+![Routed design, run r2: Metal5 in red, TopMetal1 in blue over the gain and line macros](runs/layout.png)
 
-The design is **not signed off**. The RTL, the testbench and the flow through placement are complete and placement meets timing. A first clock tree and global route have run (r1), but detailed routing has not converged, so there is no GDS and no whole sign-off run yet. The open sign-off items stand in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 905c282 (see the specification, section RTL freeze). Run r2 took it through the whole flow to GDS, and the whole sign-off command ran on that layout in every mode. Detailed routing was stopped with 10,207 router violations over the macros, and setup, hold, clock skew and slew fail at sign-off because half of the logic was placed in the channels between the macros. Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 | +0.026 ns after placement (ideal clocks), every mode | p4 |
-| Setup after global route | slack >= 0 | -1.934 ns (prediction loop of coder lane 0) | r1 |
-| Hold, slow and fast, every mode, 50 ps uncertainty | slack >= 0 | +0.026 ns after placement (ideal clocks), -0.565 ns at global route before hold repair | p4, r1 |
-| Macro clock ahead of its capture flops | >= 0.8 ns after OCV | 0.817 ns | r1 |
+| Core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 | -8.842 ns, 582 endpoints (sign-off, extracted) | r2 |
+| Setup after placement and clock tree | slack >= 0 | -0.003 ns placed, +0.011 ns after the clock tree, every functional mode | r2 |
+| Hold, slow and fast, every mode, 50 ps uncertainty | slack >= 0 | -1.143 ns, 107 endpoints (sign-off) | r2 |
+| Macro clock ahead of its capture flops | >= 0.8 ns after OCV | 1.120 ns (`make clock-report`, final database) | r2 |
+| Register clock skew | as small as the tree allows | 1.279 ns on `clk`, 0.382 ns on `axi_clk` at slow | r2 |
 | Sustained line rate, peak workload | <= 1,056 cycles a line | 1,056 (`FIGURE line_cycles`) | bench `test=workload` |
 | Rate turnaround | <= 24 cycles | asserted in the RTL in every bench run | bench, all runs |
 | Logic cells | about 31,000 | 54,378 at `COEF_WIDTH` 10 | s1 |
-| Utilization | 53% | 53% | p4 |
-| Aspect ratio | about 2:1 | 2.00:1 (core 4020.0 x 2011.0 um) | p4 |
-| Static IR drop a rail at peak | <= 1.6% | not measured yet | |
-| Current density at 1.25 x peak | <= 70% of the LEF limit | not measured yet | |
-| DRC and LVS | clean | not run yet (8,346 router violations when routing was stopped) | r1 |
+| Utilization | 53% | 54.3% on the provisional outline of r2; the frozen outline gives 53% | r2 |
+| Aspect ratio | about 2:1 | 2.00:1 (frozen core 4067.52 x 2033.64 um) | r2 |
+| Static IR drop a rail at peak | <= 1.6% | not finished in the r2 sign-off run when this was recorded | r2 |
+| Current density at 1.25 x peak | <= 70% of the LEF limit | not measured: `make current-density` reads the IR run's output | r2 |
+| Routing | no violation | 10,207 router violations, all but a few hundred over the macros | r2 |
+| DRC and LVS | clean | not finished in the r2 sign-off run when this was recorded | r2 |
 
-Runs are recorded in [runs/](runs/README.rst). The figures of r1 come from a layout one RTL commit older than the current one (a8dab28, before the 16-bit dropped-line count).
+Runs are recorded in [runs/](runs/README.rst). Figures marked sign-off come from `make signoff`'s run of `signoff run signoff/larch_hdrc.toml` on the r2 layout; the rest come from the flow's own reports.
 
 ## Tools
 
@@ -39,6 +41,10 @@ The project needs the tools installed on its build machine: `signoff` (the proje
 | `make place` | Synthesis, floorplan, scan, grid, placement and repair into `build/flow/` |
 | `make ci-flow` | The flow through placement with its checks, the floorplan and scan check, early sign-off and the four-state simulation |
 | `make cts`, `make route`, `make gds` | Later stages of the flow |
+| `make signoff` | Every stage to GDS, the whole sign-off run into `build/signoff/full/` and the project's own checks |
+| `make checks` | Scan shift through every chain on the final netlist, clock report, current density and the grid report, each first rejecting its bad case |
+| `make four-state` | Icarus run in which no control output is unknown after reset |
+| `make handoff` | Abstract LEF, netlists, SPEF, SDC of each mode and Liberty models of the final layout |
 
 CI runs `.ci/run`, which calls `make model`, `make test` and `make ci-flow`.
 
