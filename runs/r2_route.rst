@@ -72,7 +72,7 @@ Fill (278,792 cells, no decap) and the GDS followed, so the layout is complete b
 Sign-off
 --------
 
-``signoff run signoff/larch_hdrc.toml`` ran on this layout with every check, in all four modes at the slow, typical and fast corners with extracted parasitics.
+``signoff run signoff/larch_hdrc.toml`` ran on this layout with every check, in all four modes at the slow, typical and fast corners with extracted parasitics. Its ``[power] sources`` were the landing pads of the provisional outline (``VDD`` at 700.1, 2020.1 and 3340.1 um along the north edge and at 1300.1 and 2740.1 um at mid-height). The configuration now names the pads of the frozen outline.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +95,13 @@ Sign-off
      - 5 nets over the ratio
    * - mutants
      - 25 of 30, one short of the bar
-   * - rtl, macros, power, ir, routing, drc, lvs
+   * - rtl, macros, power
+     - pass
+   * - ir
+     - 2.38% on ``VDD`` (28.5 mV at the east edge) and 1.69% on ``VSS``, against 1.6%
+   * - routing
+     - the router's own checker found the same violations over the macros (3,350 TopMetal1 spacing, 1,675 Metal4 shorts and the rest)
+   * - drc, lvs
      - not finished when these results were recorded
 
 The worst setup path is again fusion lane 3's low-gain multiplier (``p3_lg[10]`` to ``p4_lg_low[14]``). The hold misses come from the clock tree, whose register arrivals spread over 1.28 ns at slow, with the pixel input flops at the south pins clocked last.
@@ -103,7 +109,17 @@ The worst setup path is again fusion lane 3's low-gain multiplier (``p3_lg[10]``
 Project's own checks
 --------------------
 
-``make scan-shift`` on the final netlist rejected the cut chain of its bad case and then passed all eight chains (948 and 949 flops on ``clk``, 389 on ``axi_clk``). ``make clock-report`` rejected its late macro clock (-0.193 ns) and then passed: utilization 54.3%, register skew 1.279 ns on ``clk`` and 0.382 ns on ``axi_clk`` at slow, macro clock lead 1.120 ns. ``make current-density`` and ``make grid-report`` read the IR run's output and were not run.
+``make scan-shift`` on the final netlist rejected the cut chain of its bad case and then passed all eight chains (948 and 949 flops on ``clk``, 389 on ``axi_clk``). ``make clock-report`` rejected its late macro clock (-0.193 ns) and then passed: utilization 54.3%, register skew 1.279 ns on ``clk`` and 0.382 ns on ``axi_clk`` at slow, macro clock lead 1.120 ns. ``make current-density`` on the IR run's currents failed, as below. ``make grid-report`` needs the run's ``report.json``, which was not written yet.
+
+.. code-block:: text
+
+   CURRENT-DENSITY FAIL: VDD Metal1: 3.149 mA/um at (1434.27, 1391.41), over 0.7
+   CURRENT-DENSITY FAIL: VDD Metal4: 1.711 mA/um at (2741.14, 1102.74), over 1.4
+   CURRENT-DENSITY FAIL: VDD Metal5: 1.667 mA/um at (1308.35, 986.11), over 1.4
+   CURRENT-DENSITY FAIL: VSS Metal1: 2.372 mA/um at (720.15, 494.93), over 0.7
+   CURRENT-DENSITY FAIL: VSS Metal4: 2.333 mA/um at (2679.32, 1081.38), over 1.4
+
+The two mid-height landing pads sit over macros, so their current reaches the rows down the macros' own Metal4 supply pins and the Metal5 straps over them. The worst drop is at the east edge, beyond the FIFO column, where the band has no Metal5 straps and hangs on the TopMetal1 straps and the Metal1 rails. The Metal1 figures are on supply pins 0.26 um wide, and whether a cell pin should be held to the strap limit was not looked into.
 
 Next
 ----

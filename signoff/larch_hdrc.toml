@@ -61,10 +61,10 @@ mode = "func"
 
 # the five TopMetal1 landing pads of each rail, where the chip's TopMetal2 grid feeds the block
 # (centres from the grid step of the frozen floorplan)
-sources.VDD = [["TopMetal1", 700.1, 2007.3], ["TopMetal1", 2020.1, 2007.3], ["TopMetal1", 3340.1, 2007.3],
-               ["TopMetal1", 1300.1, 1016.8], ["TopMetal1", 2740.1, 1016.8]]
-sources.VSS = [["TopMetal1", 640.1, 2007.3], ["TopMetal1", 2080.1, 2007.3], ["TopMetal1", 3400.1, 2007.3],
-               ["TopMetal1", 1360.1, 1016.8], ["TopMetal1", 2680.1, 1016.8]]
+sources.VDD = [["TopMetal1", 700.1, 2030.0], ["TopMetal1", 2020.1, 2030.0], ["TopMetal1", 3460.1, 2030.0],
+               ["TopMetal1", 1420.1, 1028.2], ["TopMetal1", 2740.1, 1028.2]]
+sources.VSS = [["TopMetal1", 640.1, 2030.0], ["TopMetal1", 2080.1, 2030.0], ["TopMetal1", 3400.1, 2030.0],
+               ["TopMetal1", 1360.1, 1028.2], ["TopMetal1", 2680.1, 1028.2]]
 
 # Access power that the workload leaves out, so that the grid sees every macro accessed every cycle
 # (both ports of the two-port macros). Each figure is the typical Liberty access energy at 100 MHz less

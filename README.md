@@ -4,7 +4,7 @@ Larch-HDRC is the dual-gain HDR fusion and raw compression block of a cinema cam
 
 ![Routed design, run r2: Metal5 in red, TopMetal1 in blue over the gain and line macros](runs/layout.png)
 
-The design is **not signed off**. The RTL is frozen at commit 905c282 (see the specification, section RTL freeze). Run r2 took it through the whole flow to GDS, and the whole sign-off command ran on that layout in every mode. Detailed routing was stopped with 10,207 router violations over the macros, and setup, hold, clock skew and slew fail at sign-off because half of the logic was placed in the channels between the macros. Every open item stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. The RTL is frozen at commit 905c282 (see the specification, section RTL freeze). Run r2 took it through the whole flow to GDS, and the whole sign-off command ran on that layout in every mode. Detailed routing was stopped with 10,207 router violations over the macros, and setup, hold, clock skew and slew fail at sign-off because half of the logic was placed in the channels between the macros. Static IR drop (2.38%) and current density also miss their bars, because the grid's Metal5 straps cover only the macros and the mid-height pads feed the rows through the macros' own supply pins. Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets
 
@@ -20,8 +20,8 @@ The design is **not signed off**. The RTL is frozen at commit 905c282 (see the s
 | Logic cells | about 31,000 | 54,378 at `COEF_WIDTH` 10 | s1 |
 | Utilization | 53% | 54.3% on the provisional outline of r2; the frozen outline gives 53% | r2 |
 | Aspect ratio | about 2:1 | 2.00:1 (frozen core 4067.52 x 2033.64 um) | r2 |
-| Static IR drop a rail at peak | <= 1.6% | not finished in the r2 sign-off run when this was recorded | r2 |
-| Current density at 1.25 x peak | <= 70% of the LEF limit | not measured: `make current-density` reads the IR run's output | r2 |
+| Static IR drop a rail at peak | <= 1.6% | 2.38% on VDD, 1.69% on VSS (sign-off) | r2 |
+| Current density at 1.25 x peak | <= 70% of the LEF limit | over on Metal1 and Metal4 supply pins and one Metal5 strap, up to 4.5 times the bar (`make current-density`) | r2 |
 | Routing | no violation | 10,207 router violations, all but a few hundred over the macros | r2 |
 | DRC and LVS | clean | not finished in the r2 sign-off run when this was recorded | r2 |
 
