@@ -39,3 +39,5 @@ A second draw (``--seed 2``) was run once as a probe, before the last bench chan
 - bit 11 of the band-statistics line counter, which needs a frame of more than 2,048 lines,
 - ``lines_seen`` in the line store not cleared at frame start (only adds reads that restart lines never use),
 - ``axi_irq`` without reset (falls within the allowed lag).
+
+After commit 905c282 (line-above word registered, gate enables from the reset request) the default draw changed with the RTL. It catches 25 of 30 overall, one short of the bar of 26, and 18 of 20 in control logic (runs ``make test`` and r2's sign-off run). The survivors are the four of the table above without a port effect (``hdrc_line_store.sv:97``, ``hdrc_out_fifo.sv:121``, ``hdrc_rate_ctrl.sv:140``, coder lane 0's gate enable) and ``u_rx.line_index`` without its reset. The receiver clears the line index at every frame start and counts lines only within a frame, which a core reset leaves, so no port shows the missing reset. None of the five got a new test, because none changes a port under the interface's rules; the miss stands in ``signoff/pending``.
