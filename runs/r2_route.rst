@@ -101,7 +101,9 @@ Sign-off
      - 2.38% on ``VDD`` (28.5 mV at the east edge) and 1.69% on ``VSS``, against 1.6%
    * - routing
      - the router's own checker found the same violations over the macros (3,350 TopMetal1 spacing, 1,675 Metal4 shorts and the rest)
-   * - drc, lvs
+   * - lvs
+     - 224 shorts between nets, ``VDD`` with ``VSS`` among them, from the router violations; twelve of thirteen items pass
+   * - drc
      - not finished when these results were recorded
 
 The worst setup path is again fusion lane 3's low-gain multiplier (``p3_lg[10]`` to ``p4_lg_low[14]``). The hold misses come from the clock tree, whose register arrivals spread over 1.28 ns at slow, with the pixel input flops at the south pins clocked last.

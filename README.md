@@ -23,7 +23,7 @@ The design is **not signed off**. The RTL is frozen at commit 905c282 (see the s
 | Static IR drop a rail at peak | <= 1.6% | 2.38% on VDD, 1.69% on VSS (sign-off) | r2 |
 | Current density at 1.25 x peak | <= 70% of the LEF limit | over on Metal1 and Metal4 supply pins and one Metal5 strap, up to 4.5 times the bar (`make current-density`) | r2 |
 | Routing | no violation | 10,207 router violations, all but a few hundred over the macros | r2 |
-| DRC and LVS | clean | not finished in the r2 sign-off run when this was recorded | r2 |
+| DRC and LVS | clean | LVS: 224 shorts, VDD with VSS among them; DRC not finished when this was recorded | r2 |
 
 Runs are recorded in [runs/](runs/README.rst). Figures marked sign-off come from `make signoff`'s run of `signoff run signoff/larch_hdrc.toml` on the r2 layout; the rest come from the flow's own reports.
 
