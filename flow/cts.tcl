@@ -23,6 +23,11 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $cts_buffers \
   -distance_between_buffers $cts_buf_distance -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# The tree left up to 1 ns of wire delay on single long leaf wires, which clocked the pixel input
+# flops at the south edge 0.65 ns after the mean (run r3), so long clock wires get repeaters.
+estimate_parasitics -placement
+repair_clock_nets
+
 # early macro branch: a buffer at the port, repeaters along the control strip to each macro column,
 # and down each column a repeater in the channel under every macro, which also drives that macro's leaf.
 # The clock wires are too resistive to cross the die unbuffered (about 3 ns over 2 mm at slow).

@@ -62,11 +62,19 @@ set metal5_pitch 40.0
 set metal5_offset 5.0
 set topmetal1_width 10.0
 set topmetal1_pitch 120.0
-set pad_width 30.0
+# landing pads span three straps of their net; the other net's pad is in the row below
+set pad_straps 3
 set pad_height 30.0
+set pad_gap 10.0
+set pad_clearance 4.0
 
 # placement
 set place_density 0.62
+# channels keep room for the flops held at their macro's pins and little else, and the
+# north strip for the control units
+set field_density 10
+set north_density 20
+set filter_channel_density 60
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_antennanp}
 set setup_margin 0.05
 set slew_margin 50
@@ -92,9 +100,8 @@ set max_route_layer TopMetal1
 # Metal4 in the gaps and TopMetal1 over the macros carry every vertical wire across the macro field,
 # so they keep nearly all their capacity: at 0.15 both overflowed over the gain and line store columns.
 # Metal5 over the macros loses tracks to the grid's Via4 arrays, and detailed routing left 3,500
-# Metal5 shorts there at 0.1. TopMetal1 wires need 1.64 um of width and 1.64 um of space, so
-# only about two of every three of its 2.28 um tracks can carry a wire.
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.05 Metal5 0.3 TopMetal1 0.31}
+# Metal5 shorts there at 0.1. TopMetal1's tracks already stand at its width plus spacing.
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.05 Metal5 0.3 TopMetal1 0.05}
 # detailed routing passes, first route and after antenna repair
 set route_passes 5
 set antenna_route_passes 1

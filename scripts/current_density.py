@@ -65,14 +65,14 @@ foreach net [$block getNets] {
   foreach term [$net getBTerms] {
     foreach pin [$term getBPins] {
       foreach box [$pin getBoxes] {
-        puts $out "wire\t$name\t[[$box getTechLayer] getName]\tpin\t[um [$box xMin]]\t[um [$box yMin]]\t[um [$box xMax]]\t[um [$box yMax]]"
+        puts $out "wire\t$name\t[[$box getTechLayer] getName]\tpad\t[um [$box xMin]]\t[um [$box yMin]]\t[um [$box xMax]]\t[um [$box yMax]]"
       }
     }
   }
   foreach term [$net getITerms] {
     foreach geometry [$term getGeometries] {
       lassign $geometry layer rect
-      puts $out "wire\t$name\t[$layer getName]\tpin\t[um [$rect xMin]]\t[um [$rect yMin]]\t[um [$rect xMax]]\t[um [$rect yMax]]"
+      puts $out "wire\t$name\t[$layer getName]\tcell_pin\t[um [$rect xMin]]\t[um [$rect yMin]]\t[um [$rect xMax]]\t[um [$rect yMax]]"
     }
   }
 }
@@ -215,6 +215,7 @@ def read_segments(path):
 def judge_net(net, rows, wires, vias, limits, cut_between, level):
     """The worst item on each layer, and the segments that matched no shape."""
     worst = {}
+    pins = {}
     unmatched = []
 
     def keep(layer, item):
@@ -236,7 +237,17 @@ def judge_net(net, rows, wires, vias, limits, cut_between, level):
             if not widths or max(widths)[0] <= 0:
                 unmatched.append(row)
                 continue
-            width, kind = max(widths)
+            # the limit covers straps, pads and vias; a segment inside a cell's or macro's own
+            # supply pin is listed apart and not judged
+            grid = [entry for entry in widths if entry[1] != "cell_pin"]
+            if not grid:
+                width, kind = max(widths)
+                value = POWER_SCALE * amperes * 1e3 / width
+                item = {"value": value, "unit": "mA/um", "current_ma": amperes * 1e3, "width_um": width, "x": x, "y": y}
+                if layer0 not in pins or value > pins[layer0]["value"]:
+                    pins[layer0] = item
+                continue
+            width, kind = max(grid)
             value = POWER_SCALE * amperes * 1e3 / width
             bar = LIMIT_SHARE * limits[layer0]
             keep(layer0, {"value": value, "limit": bar, "ratio": value / bar, "unit": "mA/um", "current_ma": amperes * 1e3,
@@ -262,7 +273,7 @@ def judge_net(net, rows, wires, vias, limits, cut_between, level):
         bar = LIMIT_SHARE * limits[cut]
         keep(cut, {"value": value, "limit": bar, "ratio": value / bar, "unit": "mA/cut", "current_ma": amperes * 1e3,
                    "cuts": round(share, 2), "shape": "via", "x": x, "y": y})
-    return worst, unmatched
+    return worst, pins, unmatched
 
 
 def main():
@@ -299,7 +310,7 @@ def main():
     print(f"{'rail':6} {'layer':10} {'worst':>10} {'limit':>10} {'unit':7} {'use':>6}  {'on':9} place (um)")
     for net, path in files:
         rows = read_segments(path)
-        worst, unmatched = judge_net(net, rows, wires, vias, limits, cut_between, level)
+        worst, pins, unmatched = judge_net(net, rows, wires, vias, limits, cut_between, level)
         if unmatched:
             layer0, x0, y0, layer1, x1, y1, amperes = unmatched[0]
             failed.append(f"{net}: segments on no shape or layer with a limit: {len(unmatched)}, such as {layer0} ({x0}, {y0}) to {layer1} ({x1}, {y1})")
@@ -310,10 +321,13 @@ def main():
             if item["ratio"] > 1:
                 failed.append(f"{net} {layer}: {item['value']:.4g} {item['unit']} at ({item['x']:.2f}, {item['y']:.2f}), "
                               f"over {item['limit']:.4g}")
+        for layer in sorted(pins, key=lambda name: level.get(name, -1)):
+            item = pins[layer]
+            print(f"{net:6} {layer:10} {item['value']:10.4g} {'':>10} {item['unit']:7} {'':>6}  {'cell pin':9} ({item['x']:.2f}, {item['y']:.2f}), not judged")
         if not worst:
             failed.append(f"{net}: no segment was judged")
         ordered = {layer: worst[layer] for layer in sorted(worst, key=lambda name: level.get(name, -1))}
-        summary["nets"][net] = {"segments": len(rows), "unmatched": len(unmatched), "layers": ordered}
+        summary["nets"][net] = {"segments": len(rows), "unmatched": len(unmatched), "layers": ordered, "cell_pins_not_judged": pins}
 
     (out / "current_density.json").write_text(json.dumps(summary, indent=1) + "\n")
     for text in failed:

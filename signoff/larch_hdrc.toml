@@ -60,11 +60,11 @@ workload = "test=workload"
 mode = "func"
 
 # the five TopMetal1 landing pads of each rail, where the chip's TopMetal2 grid feeds the block
-# (centres from the grid step of the frozen floorplan)
+# (centres from the grid step of the frozen floorplan; each VSS pad sits in the row below its VDD pad)
 sources.VDD = [["TopMetal1", 700.1, 2030.0], ["TopMetal1", 2020.1, 2030.0], ["TopMetal1", 3460.1, 2030.0],
                ["TopMetal1", 1420.1, 1028.2], ["TopMetal1", 2740.1, 1028.2]]
-sources.VSS = [["TopMetal1", 640.1, 2030.0], ["TopMetal1", 2080.1, 2030.0], ["TopMetal1", 3400.1, 2030.0],
-               ["TopMetal1", 1360.1, 1028.2], ["TopMetal1", 2680.1, 1028.2]]
+sources.VSS = [["TopMetal1", 640.1, 1990.0], ["TopMetal1", 2080.1, 1990.0], ["TopMetal1", 3400.1, 1990.0],
+               ["TopMetal1", 1360.1, 988.2], ["TopMetal1", 2680.1, 988.2]]
 
 # Access power that the workload leaves out, so that the grid sees every macro accessed every cycle
 # (both ports of the two-port macros). Each figure is the typical Liberty access energy at 100 MHz less
