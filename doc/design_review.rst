@@ -61,12 +61,12 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - Peak power priced with the Liberty access energies is 132 mW of macro power, above the plan's 100 mW.
      - medium
      - The grid is sized for 165 mA a rail; power runs add the access power of macros idle by function.
-     - ``make grid-report`` and ``make current-density`` on the sign-off run at the peak workload (not run on a routed design yet)
+     - ``make grid-report`` and ``make current-density`` on the sign-off run at the peak workload (run r5: VDD drop 1.601%, Metal1 rails over their current limit)
    * - R11
      - The widest macro row needs about 3.97 mm of core width, more than 53% at 2:1 gives.
      - medium
      - The core width is set by that row, the aspect ratio may reach 2.1:1, and the band statistics move to the north strip.
-     - ``make check-floorplan`` in CI; the global route of run r2 ended with 512 overflows over the macro field, so the routing part of this item is still open
+     - ``make check-floorplan`` in CI; the global route of run r5 ended with 112 overflows (512 in run r2), so the routing part of this item is still open
    * - R12
      - The two-port 1024x32 read takes 7.55 ns at the slow corner, so its capture path needs 8.6 ns.
      - low

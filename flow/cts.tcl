@@ -138,6 +138,12 @@ save_stage 4_1_cts_tree
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# as after placement, the rebuffer chains go and sizing finishes: in run r5 a chain of 35
+# rebuffer cells on rate control's bucket path was the worst path at sign-off (-4.347 ns)
+remove_rebuffer_chains
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

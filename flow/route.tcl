@@ -4,8 +4,8 @@ load_stage 5_1_global_route
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock Metal3-$max_route_layer
 
-# The passes stop early while the wires over the macros cannot converge: in run r2 every
-# violation left after the fourth pass lay over a macro, on Metal5 and TopMetal1.
+# The passes are capped, so that a route that does not converge still ends in a database:
+# in run r2 every violation left after the fourth pass lay over a macro.
 detailed_route -output_drc $build_dir/5_2_detail_route_drc.rpt -droute_end_iter $route_passes -verbose 1
 save_stage 5_2_detail_route
 

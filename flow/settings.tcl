@@ -102,9 +102,11 @@ set max_route_layer TopMetal1
 # Metal5 over the macros loses tracks to the grid's Via4 arrays, and detailed routing left 3,500
 # Metal5 shorts there at 0.1. TopMetal1's tracks already stand at its width plus spacing.
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.05 Metal5 0.3 TopMetal1 0.05}
-# detailed routing passes, first route and after antenna repair
-set route_passes 5
-set antenna_route_passes 1
+# detailed routing passes, first route and after antenna repair; the router stops sooner once clean.
+# After the diodes the router starts again from its first pass (22,752 violations in run r5),
+# so it gets as many passes as the first route.
+set route_passes 10
+set antenna_route_passes 10
 
 # finishing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

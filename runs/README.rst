@@ -96,7 +96,37 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 10,207 router violations
      - 1,125,566 (after the clock tree)
      - 
+   * - :doc:`r3 <r3_r5_band_placement>`
+     - 905c282
+     - clock tree (stopped by a script error after the tree); global route on the tree before repair
+     - -2.847 (placement)
+     - -37.82
+     - +0.022
+     - global route 161
+     - not run
+     - 1,109,355 (after the clock tree)
+     - 
+   * - :doc:`r4 <r3_r5_band_placement>`
+     - 905c282
+     - placement and repair, in two variants
+     - -2.783 (placement)
+     - -34.13
+     - +0.020
+     - not run
+     - not run
+     - 
+     - 
+   * - :doc:`r5 <r3_r5_band_placement>`
+     - 905c282
+     - GDS and whole sign-off run; detailed route 11 + 3 passes
+     - -4.347 (sign-off); -4.560 at global route
+     - -196.3 (sign-off)
+     - -1.312 (sign-off)
+     - global route 112
+     - 135 router violations; 102 in sign-off's routing check
+     - 1,138,634 (final)
+     - 
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
 
-Verification runs are recorded in :doc:`m1 <m1_mutants>` (mutants and coverage). The r2 layout picture is ``layout.png``.
+Verification runs are recorded in :doc:`m1 <m1_mutants>` (mutants and coverage). The layout picture ``layout.png`` is of the latest routed run.

@@ -2,30 +2,31 @@
 
 Larch-HDRC is the dual-gain HDR fusion and raw compression block of a cinema camera sensor-interface chip. It takes four dual-gain pixels a cycle from the sensor receiver, removes the black level of each column, applies per-column gains, fuses high and low gain into one 12-bit log-encoded value per pixel, predicts and quantizes every pixel, and packs length-limited Golomb-Rice codes into 128-bit words for the frame writer. It is one flat block in IHP SG13G2 with fifteen SRAM macros, a 100 MHz core clock and an AXI4-Lite control port at 50 MHz.
 
-![Routed design, run r2: Metal5 in red, TopMetal1 in blue over the gain and line macros](runs/layout.png)
+![Routed design, run r5: the pipeline in the south band, Metal5 in red, TopMetal1 in blue](runs/layout.png)
 
-The design is **not signed off**. The RTL is frozen at commit 905c282 (see the specification, section RTL freeze). Run r2 took it through the whole flow to GDS, and the whole sign-off command ran on that layout in every mode. Detailed routing was stopped with 10,207 router violations over the macros, and setup, hold, clock skew and slew fail at sign-off because half of the logic was placed in the channels between the macros. Static IR drop (2.38%) and current density also miss their bars, because the grid's Metal5 straps cover only the macros and the mid-height pads feed the rows through the macros' own supply pins. Every open item stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. The RTL is frozen at commit 905c282 (see the specification, section RTL freeze). Run r5 took it through the whole flow to GDS on the frozen outline, with the pixel pipeline held in the south band, and the whole sign-off command ran on that layout in every mode. Setup misses by 4.3 ns at 142 endpoints and hold by 1.3 ns, mostly because the routed nets get no repair and the register clock tree spreads over 1 ns from the north pin to the south edge. Routing ends with 135 violations (10,207 in run r2), and the static IR drop on VDD (1.601%) misses its bar by 0.001 points. Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 | -8.842 ns, 582 endpoints (sign-off, extracted) | r2 |
-| Setup after placement and clock tree | slack >= 0 | -0.003 ns placed, +0.011 ns after the clock tree, every functional mode | r2 |
-| Hold, slow and fast, every mode, 50 ps uncertainty | slack >= 0 | -1.143 ns, 107 endpoints (sign-off) | r2 |
-| Macro clock ahead of its capture flops | >= 0.8 ns after OCV | 1.120 ns (`make clock-report`, final database) | r2 |
-| Register clock skew | as small as the tree allows | 1.279 ns on `clk`, 0.382 ns on `axi_clk` at slow | r2 |
+| Core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 | -4.347 ns, 142 endpoints (sign-off, extracted) | r5 |
+| Setup after placement and clock tree | slack >= 0 | -1.911 ns placed, -2.243 ns after the clock tree (offset filter of lanes 2 and 3) | r5 |
+| Hold, slow and fast, every mode, 50 ps uncertainty | slack >= 0 | -1.312 ns at slow, -0.989 ns at fast (sign-off) | r5 |
+| Port registers within 0.5 ns of the mean clock arrival | <= 0.5 ns | 1.344 ns (sign-off) | r5 |
+| Macro clock ahead of its capture flops | >= 0.8 ns after OCV | 0.834 ns (`make clock-report`, final database) | r5 |
+| Register clock skew | as small as the tree allows | 1.015 ns on `clk`, 0.375 ns on `axi_clk` at slow | r5 |
 | Sustained line rate, peak workload | <= 1,056 cycles a line | 1,056 (`FIGURE line_cycles`) | bench `test=workload` |
 | Rate turnaround | <= 24 cycles | asserted in the RTL in every bench run | bench, all runs |
 | Logic cells | about 31,000 | 54,378 at `COEF_WIDTH` 10 | s1 |
-| Utilization | 53% | 54.3% on the provisional outline of r2; the frozen outline gives 53% | r2 |
-| Aspect ratio | about 2:1 | 2.00:1 (frozen core 4067.52 x 2033.64 um) | r2 |
-| Static IR drop a rail at peak | <= 1.6% | 2.38% on VDD, 1.69% on VSS (sign-off) | r2 |
-| Current density at 1.25 x peak | <= 70% of the LEF limit | over on Metal1 and Metal4 supply pins and one Metal5 strap, up to 4.5 times the bar (`make current-density`) | r2 |
-| Routing | no violation | 10,207 router violations, all but a few hundred over the macros | r2 |
-| DRC and LVS | clean | LVS: 224 shorts, VDD with VSS among them; DRC not finished when this was recorded | r2 |
+| Utilization | 53% | 53.2% (final database) | r5 |
+| Aspect ratio | about 2:1 | 2.00:1 (frozen core 4067.52 x 2033.64 um) | r5 |
+| Static IR drop a rail at peak | <= 1.6% | 1.601% on VDD; VSS passes (sign-off) | r5 |
+| Current density at 1.25 x peak | <= 70% of the LEF limit | Metal2 to TopMetal1 and all vias pass; Metal1 rails up to 3.531 mA/um against 0.7 (`make current-density`) | r5 |
+| Routing | no violation | 135 router violations; sign-off's check 102 and 70 shorts | r5 |
+| DRC and LVS | clean | DRC_LVS_RESULT | r5 |
 
-Runs are recorded in [runs/](runs/README.rst). Figures marked sign-off come from `make signoff`'s run of `signoff run signoff/larch_hdrc.toml` on the r2 layout; the rest come from the flow's own reports.
+Runs are recorded in [runs/](runs/README.rst). Figures marked sign-off come from `make signoff`'s run of `signoff run signoff/larch_hdrc.toml` on the r5 layout; the rest come from the flow's own reports.
 
 ## Tools
 
@@ -41,6 +42,7 @@ The project needs the tools installed on its build machine: `signoff` (the proje
 | `make place` | Synthesis, floorplan, scan, grid, placement and repair into `build/flow/` |
 | `make ci-flow` | The flow through placement with its checks, the floorplan and scan check, early sign-off and the four-state simulation |
 | `make cts`, `make route`, `make gds` | Later stages of the flow |
+| `make eco` | Repair of slew, load, setup and hold on the routed database with the sign-off run's parasitics, then an incremental route, into `7_eco` |
 | `make signoff` | Every stage to GDS, the whole sign-off run into `build/signoff/full/` and the project's own checks |
 | `make checks` | Scan shift through every chain on the final netlist, clock report, current density and the grid report, each first rejecting its bad case |
 | `make four-state` | Icarus run in which no control output is unknown after reset |
