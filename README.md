@@ -24,7 +24,7 @@ The design is **not signed off**. The RTL is frozen at commit 905c282 (see the s
 | Static IR drop a rail at peak | <= 1.6% | 1.601% on VDD; VSS passes (sign-off) | r5 |
 | Current density at 1.25 x peak | <= 70% of the LEF limit | Metal2 to TopMetal1 and all vias pass; Metal1 rails up to 3.531 mA/um against 0.7 (`make current-density`) | r5 |
 | Routing | no violation | 135 router violations; sign-off's check 102 and 70 shorts | r5 |
-| DRC and LVS | clean | DRC_LVS_RESULT | r5 |
+| DRC and LVS | clean | not finished when this was recorded; see `signoff/pending` | r5 |
 
 Runs are recorded in [runs/](runs/README.rst). Figures marked sign-off come from `make signoff`'s run of `signoff run signoff/larch_hdrc.toml` on the r5 layout; the rest come from the flow's own reports.
 
