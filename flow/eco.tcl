@@ -73,7 +73,10 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-estimate_parasitics -global_routing
+# wires as routed: on run r5 the estimate from the incremental global route read -8.07 ns of setup
+# slack where extraction read -1.08 ns
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage 7_eco
 save_stage 7_eco
 write_def $build_dir/7_eco.def

@@ -170,6 +170,9 @@ The whole sign-off command ran on the r5 GDS in every mode at slow, typical and 
    * - Static IR drop at peak, VDD / VSS
      - 2.38% / 1.69%
      - 1.601% / passes (limit 1.6%)
+   * - LVS
+     - 224 shorts
+     - 25 shorts, from the router violations; the other twelve items pass
    * - Mutants
      - 25 of 30
      - 25 of 30 (the same survivors)
@@ -188,3 +191,15 @@ The worst setup path is no longer the offset filter but rate control's bucket up
 The clock tree's step now removes those chains after its setup repair, as the placement step already did. The hold misses are mostly scan inputs (``SCD``) between registers whose clocks differ by more than a nanosecond, and the port-register skew comes from the south edge: the pixel input and coded output registers sit farthest from the clock port on the north edge and are clocked 0.7 to 1.3 ns after the mean arrival. A register tree rooted in the band rather than at the north pin is the next change there.
 
 With the wide landing pads the VDD drop fell from 2.38% to 1.601%, 0.001 points over the bar, at (186.9, 498.6) um, the west end of the band's top row, farthest from the pads at 1/6 of the north edge and 1/3 at mid-height. ``make current-density`` on this run passes Metal2 to TopMetal1 and every via layer (VDD Metal5 at 95.6% of its bar, against 119% in r2, and VSS Metal4 at 40%, against 167%), and fails on Metal1 rails: 3.531 mA/um on VDD at (3195.0, 499.0) um and 1.803 mA/um on VSS at (3180.0, 457.4) um, against 0.7.
+
+Repair on the routed database
+-----------------------------
+
+``flow/eco.tcl`` then ran on the r5 database with the sign-off run's parasitics (``FLOW_BUILD=build/flow7eco``, a copy, so that the signed database stayed as it was). ``repair_design`` fixed 609 slew, 68 fanout and 36 capacitance violations (239 buffers, 202 cells resized); setup repair went from -4.089 to -3.918 ns on those parasitics, because buffering failed on the nets of the rebuffer chain (RSZ-0075); hold repair inserted 2,174 delay cells for 2,360 endpoints. The wires of 8,868 nets that touch the 5,915 new, resized or moved cells were destroyed and routed again:
+
+.. code-block:: text
+
+   26,315  3,392  3,010  158  92  36  34  34  19  19  14     (route)
+   7,116  629  453  44  33  30  30  28  27  27  27           (after 3 antenna violations got diodes)
+
+The result has 27 router violations and 2 antenna nets. Extracted with OpenRCX at the nominal corner and timed with the ``func`` constraints, setup is -1.076 ns (TNS -35.72 ns) at slow and hold -0.220 ns at slow and -0.138 ns at fast. The stage's own closing report, from the incremental global route's estimates, read -8.073 ns instead, so the stage now extracts before it reports. The ECO database has not been through the sign-off command; that is the next run.

@@ -4,7 +4,7 @@ Larch-HDRC is the dual-gain HDR fusion and raw compression block of a cinema cam
 
 ![Routed design, run r5: the pipeline in the south band, Metal5 in red, TopMetal1 in blue](runs/layout.png)
 
-The design is **not signed off**. The RTL is frozen at commit 905c282 (see the specification, section RTL freeze). Run r5 took it through the whole flow to GDS on the frozen outline, with the pixel pipeline held in the south band, and the whole sign-off command ran on that layout in every mode. Setup misses by 4.3 ns at 142 endpoints and hold by 1.3 ns, mostly because the routed nets get no repair and the register clock tree spreads over 1 ns from the north pin to the south edge. Routing ends with 135 violations (10,207 in run r2), and the static IR drop on VDD (1.601%) misses its bar by 0.001 points. Every open item stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. The RTL is frozen at commit 905c282 (see the specification, section RTL freeze). Run r5 took it through the whole flow to GDS on the frozen outline, with the pixel pipeline held in the south band, and the whole sign-off command ran on that layout in every mode. Setup misses by 4.3 ns at 142 endpoints and hold by 1.3 ns, mostly because the routed nets get no repair and the register clock tree spreads over 1 ns from the north pin to the south edge. Routing ends with 135 violations (10,207 in run r2), and the static IR drop on VDD (1.601%) misses its bar by 0.001 points. Repair on the routed database (`make eco`) brought setup to -1.076 ns and hold to -0.220 ns with the flow's own extraction; that database has not been through sign-off yet. Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets
 
