@@ -176,6 +176,11 @@ The whole sign-off command ran on the r5 GDS in every mode at slow, typical and 
    * - Mutants
      - 25 of 30
      - 25 of 30 (the same survivors)
+   * - DRC
+     - not finished
+     - not finished after an hour, when this record was written
+
+``make scan-shift`` passes on the r5 database (eight chains), and ``make clock-report`` passes (utilization 53.2%, register skew 1.015 ns on ``clk``, macro lead 0.834 ns); its skew bound of 1.40 ns only confirms the present tree. ``make grid-report`` was not run, because it reads the sign-off run's report.json, which is written only when DRC ends.
 
 The worst setup path is no longer the offset filter but rate control's bucket update, which runs through a chain of 35 ``rebuffer`` cells that the repair after the clock tree strung on it, and starts from a flop driving 555 fF with 1.74 ns of slew, since no repair runs on the routed nets:
 
