@@ -98,7 +98,7 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 
    * - :doc:`r3 <r3_r5_band_placement>`
      - 905c282
-     - clock tree (stopped by a script error after the tree); global route on the tree before repair
+     - clock tree (its last step failed because the script file changed during the run); global route on the tree before repair
      - -2.847 (placement)
      - -37.82
      - +0.022
