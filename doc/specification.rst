@@ -277,6 +277,8 @@ Each supply is fed at five TopMetal1 landing pads, three along the north edge at
 
 Flops that serve a single macro (its read captures, and address and write registers that no other macro shares) are held at that macro's pins during global placement, in the channel or band row under it. Partial blockages over the macro field (10% density) and the north strip (20%) keep the rest of the logic in the south band, so that only macro data and the AXI, test and clock nets cross the field.
 
+The macros take ``clk`` from a branch of their own: a buffer at the clock pin, repeaters along the north strip to each macro column, and a repeater in the channel under every macro. The register tree is built with sink clusters of at most eight flops, for the library's fanout limit, and its buffers are placed first and legalized afterwards, because buffers kept off the macros by the tree builder left single branches over 1 mm long. Leaf buffers that clock their flops more than 0.08 ns ahead of the 90th percentile of register arrivals at the slow corner then get ``sg13g2_buf_2`` repeaters in front of them, round by round, so that the early end of the tree is lifted to the late end. The ``axi_clk`` tree is delayed at its root until its mean arrival meets that of ``clk``.
+
 Budgets
 -------
 

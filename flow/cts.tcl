@@ -16,11 +16,13 @@ foreach inst [sram_instances] {
   }
 }
 
-# register trees, eight sinks a leaf at most for the library's fanout limit
+# register trees, eight sinks a leaf at most for the library's fanout limit.
+# The builder's own detours round the macros left single branches over 1 mm long and spread the
+# register arrivals over 1.0 ns (run r5), so its buffers are placed freely and legalized after.
 set_wire_parasitics
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buf_distance -apply_ndr none
+  -distance_between_buffers $cts_buf_distance -apply_ndr none -no_obstruction_aware
 set_propagated_clock [all_clocks]
 
 # The tree left up to 1 ns of wire delay on single long leaf wires, which clocked the pixel input
@@ -113,6 +115,54 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# leaf buffers that clock their registers early against the tree's late arrivals get repeaters
+# ahead of them, round by round, until each leaf is within a step of the target quantile
+proc balance_leaves {clock} {
+  set block [ord::get_db_block]
+  set inserted 0
+  for {set round 0} {$round < $::skew_rounds} {incr round} {
+    estimate_parasitics -placement
+    set times {}
+    set leaves [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies $::sram_masters] $clock] {
+      set time [sta::time_sta_ui [dict get $corners slow]]
+      lappend times $time
+      set term [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+      if {$term ne "NULL"} {
+        dict lappend leaves [[$term getNet] getName] $time
+      }
+    }
+    if {$round == 0} {
+      set times [lsort -real $times]
+      set target [lindex $times [expr {int($::skew_quantile * ([llength $times] - 1))}]]
+    }
+    set count 0
+    dict for {name leaf_times} $leaves {
+      set net [$block findNet $name]
+      set driver ""
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        }
+      }
+      if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} continue
+      set mean [expr {[tcl::mathop::+ {*}$leaf_times] / [llength $leaf_times]}]
+      if {$target - $mean < $::skew_step} continue
+      lassign [$driver getLocation] x y
+      set output [add_buffer clk_skew_${clock}_$inserted $::skew_buffer [[$driver findITerm A] getNet] [to_um $x] [to_um $y]]
+      [$driver findITerm A] disconnect
+      [$driver findITerm A] connect $output
+      incr inserted
+      incr count
+    }
+    puts [format "skew balance: %s round %d, target %.3f ns at slow, %d repeaters" $clock $round $target $count]
+    if {$count == 0} break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+balance_leaves clk
 
 # the two clocks rise together at the block's pins, so the smaller axi_clk tree is delayed at its root
 # until its registers see the clock when the clk registers do

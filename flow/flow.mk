@@ -47,20 +47,29 @@ $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_cts.odb flow/global_route.tc
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/route.tcl
 	$(call run_openroad,flow/route.tcl,5_route)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb flow/finish.tcl
+# the routed nets' parasitics, then repair of slew, load, setup and hold on them and a route of the touched nets
+$(FLOW_BUILD)/5_route.spef: $(FLOW_BUILD)/5_route.odb flow/extract.tcl
+	EXTRACT_STAGE=5_route $(OPENROAD) -no_init -exit flow/extract.tcl > $(FLOW_BUILD)/5_route_extract.log 2>&1 \
+	  || { tail -n 40 $(FLOW_BUILD)/5_route_extract.log; exit 1; }
+
+$(FLOW_BUILD)/5_3_repair.odb: $(FLOW_BUILD)/5_route.spef flow/repair.tcl
+	$(call run_openroad,flow/repair.tcl,5_3_repair)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_repair.odb flow/finish.tcl
 	$(call run_openroad,flow/finish.tcl,6_final)
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/stream.py
 	klayout -zz -r flow/stream.py -rd def_file=$(FLOW_BUILD)/6_final.def -rd out_file=$@ \
 	  > $(FLOW_BUILD)/6_stream.log 2>&1 || { tail -n 40 $(FLOW_BUILD)/6_stream.log; exit 1; }
 
-.PHONY: synth floorplan place cts global-route route finish gds flow-ci check-floorplan eco
+.PHONY: synth floorplan place cts global-route route finish gds flow-ci check-floorplan repair
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_3_pdn.odb
 place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 global-route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_route.odb
+repair: $(FLOW_BUILD)/5_3_repair.odb
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -76,8 +85,5 @@ check-floorplan: $(FLOW_BUILD)/3_place.odb
 
 # CI: the flow through global placement and repair, its checks, and the floorplan check
 flow-ci: place check-floorplan
-
-eco: $(FLOW_BUILD)/6_final.odb flow/eco.tcl
-	$(call run_openroad,flow/eco.tcl,7_eco)
 
 include flow/handoff.mk

@@ -92,6 +92,11 @@ set cts_cluster_size 8
 set cts_buf_distance 200
 set cts_cluster_diameter 60
 set macro_clock_lead 0.8
+# leaves more than a step ahead of the 90th percentile of register arrivals get repeaters
+set skew_quantile 0.9
+set skew_step 0.08
+set skew_rounds 10
+set skew_buffer sg13g2_buf_2
 set clock_balance_step 0.08
 
 # routing
@@ -107,6 +112,7 @@ set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.05 Metal5 0.3 TopMetal1 0.
 # so it gets as many passes as the first route.
 set route_passes 10
 set antenna_route_passes 10
+set antenna_rounds 2
 
 # finishing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -75,8 +75,9 @@ if {abs($utilization - $target) > $utilization_tolerance} {
 # register sinks of each clock, each arrival midway between early and late so that the derates cancel.
 # Macros and clock gates are left out because the macros take an early branch on purpose,
 # and report_clock_skew, which counts them, overstates the skew of the register trees.
-# limits: the r1 tree measures 1.27 ns (clk) and 0.29 ns (axi_clk) at slow, with about 0.1 ns to spare
-set skew_limit {clk 1.40 axi_clk 0.40}
+# Limits: port registers must stay within 0.5 ns of their clock's mean, so no tree may spread
+# over 1.0 ns. axi_clk keeps the 0.40 ns that its tree has met since run r1.
+set skew_limit {clk 1.00 axi_clk 0.40}
 set arrivals [::clock_arrival::latencies $sram_masters]
 set registers 0
 foreach pin [sta::all_registers -clock_pins] {

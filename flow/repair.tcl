@@ -1,19 +1,15 @@
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage 6_final
+load_stage 5_route
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# parasitics of the routed wires from the sign-off run, one file a corner
-set signoff_out [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "build/signoff/full"}]
+# parasitics of the routed wires, extracted in a session of its own because extraction drops
+# the router's patches from the database
 foreach corner {slow fast} {
-  set spef $signoff_out/parasitics/[string map {stdcell_ {}} [lindex $corner_suffix($corner) 0]].spef
-  if {![file exists $spef]} {
-    error "no parasitics $spef: the ECO needs a sign-off run of the routed database"
-  }
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $build_dir/5_route.spef
 }
-report_stage 7_eco_before
+report_stage 5_3_repair_before
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock Metal3-$max_route_layer
 foreach {layer adjustment} $layer_adjustment {
@@ -27,15 +23,11 @@ foreach inst [$block getInsts] {
 }
 
 # the round: slew and load first, then setup and hold, between the incremental route's start and end
-remove_fillers
 global_route -start_incremental
-if {[info exists ::env(ECO_EDITS)]} {
-  source $::env(ECO_EDITS)
-} else {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin
-}
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
 # wires of every net that touches a changed cell are rebuilt
@@ -60,24 +52,27 @@ dict for {name net} $dirty {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $changed cells new, resized or moved, [dict size $dirty] nets to route again"
+puts "repair: $changed cells new, resized or moved, [dict size $dirty] nets to route again"
 global_route -end_incremental
 
-detailed_route -output_drc $build_dir/7_eco_drc.rpt -droute_end_iter $route_passes -verbose 1
-repair_antennas -iterations 3 -ratio_margin 30
-global_connect
-detailed_route -output_drc $build_dir/7_eco_drc.rpt -droute_end_iter $antenna_route_passes -verbose 1
-check_antennas -report_file $build_dir/7_eco_antenna.rpt
+detailed_route -output_drc $build_dir/5_3_repair_drc.rpt -droute_end_iter $route_passes -verbose 1
 
-filler_placement $fill_cells
+# Diodes, then the router on the nets they touch. The route after the first round's diodes
+# still broke the ratio on 18 nets in run r5, so a second round follows when needed.
+for {set round 0} {$round < $antenna_rounds} {incr round} {
+  if {[check_antennas] == 0} break
+  repair_antennas -ratio_margin 30
+  global_connect
+  detailed_route -output_drc $build_dir/5_3_repair_drc.rpt -droute_end_iter $antenna_route_passes -verbose 1
+}
+check_antennas -report_file $build_dir/5_3_repair_antenna.rpt
+
 global_connect
 check_placement
+save_stage 5_3_repair
 
-# wires as routed: on run r5 the estimate from the incremental global route read -8.07 ns of setup
-# slack where extraction read -1.08 ns
+# slack with the wires as routed: on run r5 the estimate from the incremental global route read
+# -8.07 ns of setup where extraction read -1.08 ns
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_stage 7_eco
-save_stage 7_eco
-write_def $build_dir/7_eco.def
-write_verilog $build_dir/7_eco.v
+report_stage 5_3_repair

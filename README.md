@@ -41,8 +41,7 @@ The project needs the tools installed on its build machine: `signoff` (the proje
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make place` | Synthesis, floorplan, scan, grid, placement and repair into `build/flow/` |
 | `make ci-flow` | The flow through placement with its checks, the floorplan and scan check, early sign-off and the four-state simulation |
-| `make cts`, `make route`, `make gds` | Later stages of the flow |
-| `make eco` | Repair of slew, load, setup and hold on the routed database with the sign-off run's parasitics, then an incremental route, into `7_eco` |
+| `make cts`, `make route`, `make repair`, `make gds` | Later stages of the flow. `make repair` extracts the routed nets, repairs slew, load, setup and hold on them and routes the touched nets again, ahead of fill and GDS |
 | `make signoff` | Every stage to GDS, the whole sign-off run into `build/signoff/full/` and the project's own checks |
 | `make checks` | Scan shift through every chain on the final netlist, clock report, current density and the grid report, each first rejecting its bad case |
 | `make four-state` | Icarus run in which no control output is unknown after reset |
