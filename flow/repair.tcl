@@ -71,8 +71,12 @@ global_connect
 check_placement
 save_stage 5_3_repair
 
-# slack with the wires as routed: on run r5 the estimate from the incremental global route read
-# -8.07 ns of setup where extraction read -1.08 ns
+# Slack with the wires as routed. Extraction alone leaves the timer on the parasitics read at
+# the start of the stage (run r6 reported the repair's own -3.147 ns), so they go through a SPEF.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_3_repair.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_3_repair.spef
+}
 report_stage 5_3_repair

@@ -126,6 +126,16 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 135 router violations; 102 in sign-off's routing check
      - 1,138,634 (final)
      - 
+   * - :doc:`r6 <r6_clock_balance>`
+     - 905c282
+     - GDS and whole sign-off run (DRC in a run of its own); r5's placement; repair on the routed nets
+     - -7.384 (sign-off); -6.292 at global route
+     - -624.3 (sign-off)
+     - -1.802 (sign-off)
+     - global route 103
+     - 18 router violations; 1 and 5 shorts in sign-off's routing check
+     - 1,162,283 (final)
+     - 
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
 

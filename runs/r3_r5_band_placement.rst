@@ -207,4 +207,4 @@ Repair on the routed database
    26,315  3,392  3,010  158  92  36  34  34  19  19  14     (route)
    7,116  629  453  44  33  30  30  28  27  27  27           (after 3 antenna violations got diodes)
 
-The result has 27 router violations and 2 antenna nets. Extracted with OpenRCX at the nominal corner and timed with the ``func`` constraints, setup is -1.076 ns (TNS -35.72 ns) at slow and hold -0.220 ns at slow and -0.138 ns at fast. The stage's own closing report, from the incremental global route's estimates, read -8.073 ns instead, so the stage now extracts before it reports. The ECO database has not been through the sign-off command; that is the next run.
+The result has 27 router violations and 2 antenna nets. A separate timing session then gave setup -1.076 ns (TNS -35.72 ns) at slow and hold -0.220 ns at slow and -0.138 ns at fast, but that figure has no wire parasitics in it: the session ran ``extract_parasitics``, which fills the database and does not annotate the timer, and read no SPEF (found in run r6). The stage's own closing report, from the incremental global route's estimates, read -8.073 ns. The ECO database has not been through the sign-off command.

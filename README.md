@@ -2,31 +2,31 @@
 
 Larch-HDRC is the dual-gain HDR fusion and raw compression block of a cinema camera sensor-interface chip. It takes four dual-gain pixels a cycle from the sensor receiver, removes the black level of each column, applies per-column gains, fuses high and low gain into one 12-bit log-encoded value per pixel, predicts and quantizes every pixel, and packs length-limited Golomb-Rice codes into 128-bit words for the frame writer. It is one flat block in IHP SG13G2 with fifteen SRAM macros, a 100 MHz core clock and an AXI4-Lite control port at 50 MHz.
 
-![Routed design, run r5: the pipeline in the south band, Metal5 in red, TopMetal1 in blue](runs/layout.png)
+![Routed design, run r6: the pipeline in the south band, Metal5 in red, TopMetal1 in blue](runs/layout.png)
 
-The design is **not signed off**. The RTL is frozen at commit 905c282 (see the specification, section RTL freeze). Run r5 took it through the whole flow to GDS on the frozen outline, with the pixel pipeline held in the south band, and the whole sign-off command ran on that layout in every mode. Setup misses by 4.3 ns at 142 endpoints and hold by 1.3 ns, mostly because the routed nets get no repair and the register clock tree spreads over 1 ns from the north pin to the south edge. Routing ends with 135 violations (10,207 in run r2), and the static IR drop on VDD (1.601%) misses its bar by 0.001 points. Repair on the routed database (`make eco`) brought setup to -1.076 ns and hold to -0.220 ns with the flow's own extraction; that database has not been through sign-off yet. Every open item stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. The RTL is frozen at commit 905c282 (see the specification, section RTL freeze). Run r6 took it through the whole flow to GDS on the frozen outline and r5's placement, with the repair of the routed nets now a stage of the flow, and sign-off ran on that layout in every mode. Routing is nearly clean (one spacing violation and five shorts, against 102 and 70 in r5) and one net breaks the antenna rule (18 in r5). Timing is worse than in r5: the register clock tree, balanced within 0.5 ns on placement estimates, spreads over 3.2 ns once routed, so setup misses by 7.4 ns, hold by 1.8 ns and the port registers lie up to 1.84 ns from the mean clock arrival. The static IR drop on VDD (1.645%) misses its bar by 0.045 points. Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 | -4.347 ns, 142 endpoints (sign-off, extracted) | r5 |
-| Setup after placement and clock tree | slack >= 0 | -1.911 ns placed, -2.243 ns after the clock tree (offset filter of lanes 2 and 3) | r5 |
-| Hold, slow and fast, every mode, 50 ps uncertainty | slack >= 0 | -1.312 ns at slow, -0.989 ns at fast (sign-off) | r5 |
-| Port registers within 0.5 ns of the mean clock arrival | <= 0.5 ns | 1.344 ns (sign-off) | r5 |
-| Macro clock ahead of its capture flops | >= 0.8 ns after OCV | 0.834 ns (`make clock-report`, final database) | r5 |
-| Register clock skew | as small as the tree allows | 1.015 ns on `clk`, 0.375 ns on `axi_clk` at slow | r5 |
+| Core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 | -7.384 ns, 330 endpoints (sign-off, extracted) | r6 |
+| Setup after placement and clock tree | slack >= 0 | -1.911 ns placed, -2.343 ns after the clock tree (offset filter of lanes 2 and 3) | r6 |
+| Hold, slow and fast, every mode, 50 ps uncertainty | slack >= 0 | -1.802 ns at slow, -1.407 ns at fast (sign-off) | r6 |
+| Port registers within 0.5 ns of the mean clock arrival | <= 0.5 ns | 1.839 ns (sign-off) | r6 |
+| Macro clock ahead of its capture flops | >= 0.8 ns after OCV | 1.043 ns after the clock tree; 1.291 ns on the final database with sign-off's extraction (`make clock-report`) | r6 |
+| Register clock skew | at most 1.0 ns, from the port-register bar | 3.167 ns on `clk`, 0.327 ns on `axi_clk` at slow (`make clock-report`, sign-off's extraction) | r6 |
 | Sustained line rate, peak workload | <= 1,056 cycles a line | 1,056 (`FIGURE line_cycles`) | bench `test=workload` |
 | Rate turnaround | <= 24 cycles | asserted in the RTL in every bench run | bench, all runs |
 | Logic cells | about 31,000 | 54,378 at `COEF_WIDTH` 10 | s1 |
-| Utilization | 53% | 53.2% (final database) | r5 |
-| Aspect ratio | about 2:1 | 2.00:1 (frozen core 4067.52 x 2033.64 um) | r5 |
-| Static IR drop a rail at peak | <= 1.6% | 1.601% on VDD; VSS passes (sign-off) | r5 |
-| Current density at 1.25 x peak | <= 70% of the LEF limit | Metal2 to TopMetal1 and all vias pass; Metal1 rails up to 3.531 mA/um against 0.7 (`make current-density`) | r5 |
-| Routing | no violation | 135 router violations; sign-off's check 102 and 70 shorts | r5 |
-| DRC and LVS | clean | not finished when this was recorded; see `signoff/pending` | r5 |
+| Utilization | 53% | 53.5% (final database) | r6 |
+| Aspect ratio | about 2:1 | 2.00:1 (frozen core 4067.52 x 2033.64 um) | r6 |
+| Static IR drop a rail at peak | <= 1.6% | 1.645% on VDD; VSS passes (sign-off) | r6 |
+| Current density at 1.25 x peak | <= 70% of the LEF limit | see `signoff/pending` | r6 |
+| Routing | no violation | 18 router violations; sign-off's check 1 spacing violation and 5 shorts | r6 |
+| DRC and LVS | clean | see `signoff/pending` | r6 |
 
-Runs are recorded in [runs/](runs/README.rst). Figures marked sign-off come from `make signoff`'s run of `signoff run signoff/larch_hdrc.toml` on the r5 layout; the rest come from the flow's own reports.
+Runs are recorded in [runs/](runs/README.rst). Figures marked sign-off come from `signoff run signoff/larch_hdrc.toml` on the r6 layout, run as two invocations (DRC on its own, because the kit's deck takes hours at this size); the rest come from the flow's own reports.
 
 ## Tools
 
