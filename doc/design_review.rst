@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, from the requirements and the plan alone, by looking for faults that a concrete case could show. A second pass over the plan added the cases marked S1 to S5. Each row gives the failing case, its severity, the fix that the specification now carries, and the bench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed before design work, from the requirements and the plan alone, by looking for faults that a concrete case could show. A second pass over the plan added the cases marked S1 to S5, and S6 was found later by reading the RTL. Each row gives the failing case, its severity, the fix that the specification now carries, and the bench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,8 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - medium
      - The core counts the loaded offset groups and the bands that the previous frame wrote; beyond them it subtracts zero and loads directly, and a line that starts an unwritten band keeps the current step (line 0 takes the default step).
      - ``widths``
+   * - S6
+     - ``pix_fv`` falls one to three cycles after a frame's last valid cycle and rises again before the fourth, as the interface's rules allow. The line is then not taken as the last of its frame, and its close appears to overwrite the restart flag that the new frame's start has set, so line 0 of the new frame would carry Restart clear in its header.
+     - low
+     - Not fixed. Found by reading the RTL; not simulated.
+     - none yet
