@@ -62,4 +62,4 @@ CI runs `.ci/run`, which calls `make model`, `make test` and `make ci-flow`.
 | `flow/` | Tcl flow, one script a stage, driven by `flow/flow.mk` |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration and the locked limits |
-| `runs/` | Run table, run records and pictures |
+| `runs/` | Run table, run records, pictures, and `signoff.csv`, the main sign-off figures as written by `signoff run --record` |
