@@ -189,7 +189,26 @@ Sign-off ran on the r6 layout as two invocations of ``signoff run signoff/larch_
      - 19 M2.b and 3 M4.b markers (3 h 10 min)
      - one M2.b marker in the metal-stack pass; the front-end and well passes clean; the maximal deck still running when this was recorded
 
-The clock report on sign-off's extraction puts the ``clk`` registers at 3.013 to 6.179 ns at slow (3.167 ns of skew, 0.497 ns on the placement estimates after the tree), the latest being the line-store captures in the macro field. The upper levels of the routed tree hold single nets of 0.43 to 0.67 pF, each taking 0.66 to 1.14 ns at slow. Whether these nets are detours round the macros has not been traced in the routes. Balancing on placement estimates therefore does not survive routing here. The repair stage's closing report showed hold met and setup at -3.147 ns, exactly the figures that its repair had left before the reroute. ``extract_parasitics`` fills the database but does not annotate the timer: in a session of its own, the stage's database read the same -3.655 ns and +0.030 ns with the SPEF of the route before repair, the same again after ``extract_parasitics``, and -6.220 ns of setup at slow and -1.584 ns of hold at fast once the extraction was written out and read back. The stage now reads its extraction back through a SPEF before its report. The figures after repair given above are therefore the repair's own, not those of the routed result.
+The clock report on sign-off's extraction puts the ``clk`` registers at 3.013 to 6.179 ns at slow (3.167 ns of skew, 0.497 ns on the placement estimates after the tree), the latest being the line-store captures in the macro field. The upper levels of the routed tree hold single nets of 0.43 to 0.67 pF, each taking 0.66 to 1.14 ns at slow. They are detours round the macros. Placed freely and then legalized, the tree's upper buffers sit in the channels between the macros, and their vertical branches have to cross a macro, where only TopMetal1 runs vertically (Metal4 is closed there). In the DEF of the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Ends (um)
+     - Routed (um)
+   * - ``clknet_1_1_3_clk_regs``
+     - (2936.6, 888.3) to (2936.6, 491.4)
+     - 3,096 (Metal5 2,139, Metal4 865)
+   * - ``clknet_1_1_4_clk_regs``
+     - from (2936.6, 491.4), three loads
+     - 2,962 (Metal5 1,622, Metal4 798)
+   * - ``clknet_2_2_0_clk_regs``
+     - (3088.8, 892.1) to (3148.3, 491.4)
+     - 2,263 (Metal5 1,756, Metal4 452)
+   * - ``clknet_2_1_0_clk_regs``
+     - (1345.9, 918.5) to (1345.9, 1357.0)
+     - 2,046 (Metal5 886, Metal3 677, Metal4 483) Balancing on placement estimates therefore does not survive routing here. The repair stage's closing report showed hold met and setup at -3.147 ns, exactly the figures that its repair had left before the reroute. ``extract_parasitics`` fills the database but does not annotate the timer: in a session of its own, the stage's database read the same -3.655 ns and +0.030 ns with the SPEF of the route before repair, the same again after ``extract_parasitics``, and -6.220 ns of setup at slow and -1.584 ns of hold at fast once the extraction was written out and read back. The stage now reads its extraction back through a SPEF before its report. The figures after repair given above are therefore the repair's own, not those of the routed result.
 
 The record check failed, because ``runs/signoff.csv`` did not exist yet. A second run of the same checks with ``--record`` gave the same figures (setup -7.3843 ns, hold -1.8022 ns, 2 LVS shorts) and wrote the file, which is committed as that command wrote it.
 
@@ -198,5 +217,5 @@ The project's own checks on the final database: scan shift passes through all ei
 What is next
 ------------
 
-The register tree has to be balanced where it is routed. Under the global route's parasitics, the tree of r6 spreads over 1.764 ns (5% to 95% over 1.2 ns), and a tree rooted in the band, with the registers above the band on a tree of their own, over 1.460 ns (5% to 95% over 0.45 ns, with a late tail up to 1.05 ns after the mean in the offset, coder, gain and line-store units). A single lift of the band-rooted tree's early leaves on those parasitics (2,412 ``sg13g2_buf_2`` repeaters at an assumed 0.1 ns a link, then a second global route) narrowed its spread to 1.211 ns but widened the 5% to 95% range to 3.685 to 4.325 ns, and the second global route left some clock pins without a route (EST-0026), so that figure is not reliable. Lifting the early end leaves the late tail as it is. The next run builds the band-rooted tree, balances it on global-route parasitics with a route after each round, and traces the late tail's branches in the routes.
+The register tree has to be balanced where it is routed. Under the global route's parasitics, the tree of r6 spreads over 1.764 ns (5% to 95% over 1.2 ns), and a tree rooted in the band, with the registers above the band on a tree of their own, over 1.460 ns (5% to 95% over 0.45 ns, with a late tail up to 1.05 ns after the mean in the offset, coder, gain and line-store units). A single lift of the band-rooted tree's early leaves on those parasitics (2,412 ``sg13g2_buf_2`` repeaters at an assumed 0.1 ns a link, then a second global route) narrowed its spread to 1.211 ns but widened the 5% to 95% range to 3.685 to 4.325 ns, and the second global route left some clock pins without a route (EST-0026), so that figure is not reliable. Lifting the early end leaves the late tail as it is. The next run builds the band-rooted tree, balances it on global-route parasitics with a route after each round, and keeps the branches of the register tree from crossing the macros.
 
