@@ -133,7 +133,7 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - -624.3 (sign-off)
      - -1.802 (sign-off)
      - global route 103
-     - 18 router violations; 1 and 5 shorts in sign-off's routing check
+     - 18 router violations; 1 spacing violation and 5 shorts in sign-off's routing check
      - 1,162,283 (final)
      - 
 
