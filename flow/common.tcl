@@ -22,6 +22,27 @@ proc set_wire_parasitics {} {
   source $::platform_dir/setRC.tcl
 }
 
+# a copy of a nominal SPEF whose capacitance unit carries a corner's scale, as sign-off reads it
+proc write_corner_spef {nominal corner scaled} {
+  set file [open $nominal]
+  set text [read $file]
+  close $file
+  set scale [dict get $::corner_cap_scale $corner]
+  if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
+    error "no nominal capacitance unit in $nominal"
+  }
+  set file [open $scaled w]
+  puts -nonewline $file $text
+  close $file
+}
+
+# extracted parasitics of a stage, one scaled copy a corner (written by flow/extract.tcl)
+proc read_extraction {stage} {
+  foreach {corner scale} $::corner_cap_scale {
+    read_spef -corner $corner $::build_dir/${stage}_$corner.spef
+  }
+}
+
 proc load_stage {name} {
   read_libraries
   read_db $::build_dir/$name.odb
@@ -105,4 +126,106 @@ proc remove_rebuffer_chains {} {
   if {[llength $names]} {
     remove_buffers {*}$names
   }
+}
+
+# master and location of every cell, so that an ECO can tell new, resized and moved cells apart
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $cells
+}
+
+# Only new and resized cells are legalized. In run r7 three hold buffers legalized without
+# this moved 3,340 routed cells, and each of their nets had to be routed again.
+proc legalize_changes {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement
+  return $changed
+}
+
+# The wires of every net on a changed cell are routed again, then diodes go in one round at a
+# time, each followed by the router on the nets that they touch. Called inside an incremental
+# global route. A pin of each such net is connected again, so that the global router counts
+# the net as changed also where the edit came before the incremental route started.
+proc reroute_changes {changed stage} {
+  set dirty [dict create]
+  foreach inst $changed {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set dirty [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $dirty {
+    set term [lindex [$net getITerms] 0]
+    $term disconnect
+    $term connect $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "$stage: [llength $changed] cells new, resized or moved, [dict size $dirty] nets to route again"
+  global_route -end_incremental
+  set report $::build_dir/${stage}_drc.rpt
+  detailed_route -output_drc $report -droute_end_iter $::route_passes -verbose 1
+  for {set round 0} {$round < $::antenna_rounds} {incr round} {
+    if {[check_antennas] == 0} break
+    repair_antennas $::antenna_cell -iterations 1 -ratio_margin 30
+    global_connect
+    detailed_route -output_drc $report -droute_end_iter $::antenna_route_passes -verbose 1
+  }
+
+  # The router's last passes leave shorts and spacing faults where signal wires cross the
+  # grid's via stacks in the band (24 shorts to a supply in run r9). Those nets are routed
+  # again from their global routes, once.
+  set stuck [violating_nets $report]
+  if {[llength $stuck]} {
+    global_route -start_incremental
+    foreach net $stuck {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "$stage: [llength $stuck] nets with violations routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $report -droute_end_iter $::route_passes -verbose 1
+  }
+  check_antennas -report_file $::build_dir/${stage}_antenna.rpt
+  global_connect
+  check_placement
+}
+
+# signal nets that the router's violation report names
+proc violating_nets {report} {
+  set nets [dict create]
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set nets $name $net
+      }
+    }
+  }
+  close $file
+  return [dict values $nets]
 }

@@ -47,30 +47,39 @@ $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_cts.odb flow/global_route.tc
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/route.tcl
 	$(call run_openroad,flow/route.tcl,5_route)
 
-# Timing of the routed nets with their extracted parasitics. The database is not repaired
-# after routing: each repair of the routed nets tried so far left the layout worse (runs r6 and r8).
-$(FLOW_BUILD)/5_route.spef: $(FLOW_BUILD)/5_route.odb flow/extract.tcl
-	EXTRACT_STAGE=5_route $(OPENROAD) -no_init -exit flow/extract.tcl > $(FLOW_BUILD)/5_route_extract.log 2>&1 \
-	  || { tail -n 40 $(FLOW_BUILD)/5_route_extract.log; exit 1; }
+# extraction of a routed stage, with a copy a corner
+$(FLOW_BUILD)/%.spef: $(FLOW_BUILD)/%.odb flow/extract.tcl
+	EXTRACT_STAGE=$* $(OPENROAD) -no_init -exit flow/extract.tcl > $(FLOW_BUILD)/$*_extract.log 2>&1 \
+	  || { tail -n 40 $(FLOW_BUILD)/$*_extract.log; exit 1; }
 
-$(FLOW_BUILD)/5_route_extracted.rpt: $(FLOW_BUILD)/5_route.spef flow/route_report.tcl
-	$(call run_openroad,flow/route_report.tcl,5_route_extracted)
+# clock edits on the routed nets' extraction, then repair on the extraction of the edited clock,
+# each followed by the router on the nets that it touched
+$(FLOW_BUILD)/5_3_clock.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef flow/clock_eco.tcl
+	$(call run_openroad,flow/clock_eco.tcl,5_3_clock)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route_extracted.rpt flow/finish.tcl
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_clock.odb $(FLOW_BUILD)/5_3_clock.spef flow/eco.tcl
+	$(call run_openroad,flow/eco.tcl,5_4_eco)
+
+$(FLOW_BUILD)/5_4_eco_extracted.rpt: export REPORT_STAGE = 5_4_eco
+$(FLOW_BUILD)/5_4_eco_extracted.rpt: $(FLOW_BUILD)/5_4_eco.spef flow/route_report.tcl
+	$(call run_openroad,flow/route_report.tcl,5_4_eco_extracted)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_4_eco_extracted.rpt flow/finish.tcl
 	$(call run_openroad,flow/finish.tcl,6_final)
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/stream.py
 	klayout -zz -r flow/stream.py -rd def_file=$(FLOW_BUILD)/6_final.def -rd out_file=$@ \
 	  > $(FLOW_BUILD)/6_stream.log 2>&1 || { tail -n 40 $(FLOW_BUILD)/6_stream.log; exit 1; }
 
-.PHONY: synth floorplan place cts global-route route route-report finish gds flow-ci check-floorplan
+.PHONY: synth floorplan place cts global-route route eco route-report finish gds flow-ci check-floorplan
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_3_pdn.odb
 place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 global-route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_route.odb
-route-report: $(FLOW_BUILD)/5_route_extracted.rpt
+eco: $(FLOW_BUILD)/5_4_eco.odb
+route-report: $(FLOW_BUILD)/5_4_eco_extracted.rpt
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 

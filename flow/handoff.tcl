@@ -20,7 +20,8 @@ switch $::env(HANDOFF_STEP) {
     write_verilog -include_pwr_gnd -remove_cells $fill_cells $handoff_dir/${design}_power.v
 
     # parasitics
-    # The kit's extraction rules have one process corner, so one SPEF file serves every corner.
+    # The kit's extraction rules have one process corner. The slow and fast models read copies
+    # of the one SPEF file with the corner's capacitance scale.
     define_process_corner -ext_model_index 0 rcx
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
@@ -46,7 +47,13 @@ switch $::env(HANDOFF_STEP) {
       read_liberty $lib
     }
     read_db $final_db
-    read_spef $spef
+    if {[dict exists $corner_cap_scale $corner]} {
+      set corner_spef $build_dir/handoff_$corner.spef
+      write_corner_spef $spef $corner $corner_spef
+      read_spef $corner_spef
+    } else {
+      read_spef $spef
+    }
 
     # The block's driving cell is left out of the model's constraints, because its delay would otherwise
     # be folded into every input's setup time and counted again with the chip's own driver.

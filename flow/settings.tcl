@@ -119,5 +119,34 @@ set route_passes 10
 set antenna_route_passes 10
 set antenna_rounds 2
 
+# extraction: sign-off scales the extracted capacitance by 1.12 at slow and 0.88 at fast
+set corner_cap_scale {slow 1.12 fast 0.88}
+
+# Clock edits on the routed database. A gate output slew above clock_gate_slew gets a drive
+# buffer: the offset filter's write gate had 1.69 ns in run r9, the fusion lane gates 0.97 to
+# 1.23 ns with their trees at the mean arrival. Port registers more than port_skew_trigger
+# from the mean are brought within port_skew_target, at an assumed port_lift_step a repeater.
+set antenna_cell sg13g2_antennanp
+set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set clock_gate_slew 1.5
+set clock_gate_buffer sg13g2_buf_16
+set clock_gate_delay sg13g2_dlygate4sd3_1
+# the kit's Liberty fanout limit, which binds clock nets too
+set clock_fanout_limit 8
+set clock_split_buffer sg13g2_buf_8
+# clock slew at a register at slow above which its leaf net is split; sign-off's limit is 150 ps at typical
+set clock_sink_slew 0.18
+set data_pins {D SCD SCE}
+set port_skew_trigger 0.4
+set port_skew_target 0.3
+set port_lift_step 0.12
+
+# repair on the routed database: small margins, so that only nets that miss are touched,
+# and hold with room for the difference between global routes and their detailed wires
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_repair_tns 100
+set eco_hold_margin 0.05
+
 # finishing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

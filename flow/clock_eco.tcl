@@ -1,0 +1,220 @@
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage 5_route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# the clock as routed, with sign-off's corner scaling
+read_extraction 5_route
+report_stage 5_3_clock_before
+set before [cell_snapshot]
+
+# input pins on a net, without the route's antenna diodes
+proc clock_loads {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] ne $::antenna_cell} {
+      lappend loads $term
+    }
+  }
+  return $loads
+}
+
+# loads of one net in groups of at most limit, halved along the longer side of their box
+proc group_loads {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [group_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [group_loads [lrange $sorted $half end] $limit]]
+}
+
+proc new_clock_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# the loads of a clock buffer in groups of at most limit, each behind a new buffer at its centre
+proc split_clock_loads {driver limit} {
+  set net [[$driver findITerm X] getNet]
+  set loads {}
+  foreach term [clock_loads $net] {
+    lassign [[$term getInst] getLocation] x y
+    lappend loads [list $term $x $y]
+  }
+  set index 0
+  foreach group [group_loads $loads $limit] {
+    set x [expr {([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]) / [llength $group]}]
+    set y [expr {([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]]) / [llength $group]}]
+    set output [new_clock_buffer [$driver getName]_split_$index $::clock_split_buffer $net $x $y]
+    foreach load $group {
+      set term [lindex $load 0]
+      $term disconnect
+      $term connect $output
+    }
+    incr index
+  }
+  puts "clock eco: [$driver getName] drives [llength $loads] loads through $index new buffers"
+}
+
+# the buffer or gate that drives a register's clock pin
+proc clock_driver {pin} {
+  set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return NULL
+}
+
+# Everything below is measured on the extraction before the first edit, because an edited net
+# loses its extracted parasitics until the next extraction.
+
+# Clock gates whose output wire is too long for their drive. In run r9 the offset filter's write
+# gate (sg13g2_slgcp_1) drove 0.27 pF to its tree root 900 um away, with 1.7 ns of slew and
+# 1.3 ns of delay, so every register on that tree came 0.1 to 1.2 ns after the mean arrival.
+set weak_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_gate_cells} continue
+  set slew [get_property [get_pins [$inst getName]/GCLK] slew_max]
+  if {$slew > $clock_gate_slew} {
+    lappend weak_gates $inst
+    puts [format "clock eco: gate %s output slew %.3f ns at slow" [$inst getName] $slew]
+  }
+}
+
+# root buffers over the Liberty fanout limit, which the tree builder leaves where it keeps its
+# buffers off the macros (the gated trees of coder lane 3 and the configuration registers in run r9)
+set crowded {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  if {[llength [clock_loads [[$inst findITerm X] getNet]]] > $clock_fanout_limit} {
+    lappend crowded $inst
+  }
+}
+
+# Leaf nets whose wires stretch too far for a clean edge at their registers (up to 0.45 ns of
+# slew at slow in run r9, against sign-off's 150 ps at typical) are split in two by location.
+set clk_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_full_name [get_property $pin clocks]] eq "clk"} {
+    lappend clk_pins $pin
+  }
+}
+set slow_leaves [dict create]
+foreach pin $clk_pins {
+  if {[get_property $pin slew_max] <= $clock_sink_slew} continue
+  set driver [clock_driver $pin]
+  if {$driver ne "NULL" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    dict set slow_leaves [$driver getName] $driver
+  }
+}
+
+# Port registers (those on a data path from an input port or to an output port) must see the
+# clock within 0.5 ns of the mean register arrival (sign-off's port-skew bar). Leaves that bring
+# their port registers too early get repeaters in front of them, as many as the gap takes.
+# Reset pins are left out: the reset and test-mode inputs reach every register that way.
+set port_registers [dict create]
+foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 \
+                    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set pin [[$path_end path] pin]
+  if {[get_property $pin lib_pin_name] ni $data_pins} continue
+  dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  dict set port_registers [get_full_name [get_cells -of_objects [lindex [[$path_end path] pins] 0]]] 1
+}
+set total 0.0
+foreach pin $clk_pins {
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+}
+set mean [expr {$total / [llength $clk_pins]}]
+set leaf_early [dict create]
+set leaf_late [dict create]
+set leaf_inst [dict create]
+foreach pin $clk_pins {
+  set driver [clock_driver $pin]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+  set name [$driver getName]
+  set arrival [expr {[get_property $pin arrival_max_rise] - $mean}]
+  dict set leaf_inst $name $driver
+  if {![dict exists $leaf_late $name] || $arrival > [dict get $leaf_late $name]} {
+    dict set leaf_late $name $arrival
+  }
+  if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+    if {![dict exists $leaf_early $name] || $arrival < [dict get $leaf_early $name]} {
+      dict set leaf_early $name $arrival
+    }
+  }
+}
+set lifts [dict create]
+dict for {name early} $leaf_early {
+  if {$early >= -$port_skew_trigger} continue
+  set steps [expr {int(ceil((-$port_skew_target - $early) / $port_lift_step))}]
+  set room [expr {int(floor(($port_skew_target - [dict get $leaf_late $name]) / $port_lift_step))}]
+  set steps [expr {min($steps, $room)}]
+  if {$steps > 0} {
+    dict set lifts $name $steps
+  }
+}
+puts [format "clock eco: mean clk arrival %.3f ns at slow, %d port registers, %d leaves lifted" \
+  $mean [dict size $port_registers] [dict size $lifts]]
+
+# the edits, between the incremental route's start and end
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock Metal3-$max_route_layer
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# A strong buffer beside the gate drives the long wire, after a delay cell that keeps part of
+# the tree's lateness: by the Liberty tables the buffer alone takes about 1.2 ns off the write
+# gate's tree, twice its lateness, and the delay cell gives back about 0.6 ns.
+foreach inst $weak_gates {
+  set output [[$inst findITerm GCLK] getNet]
+  set loads [clock_loads $output]
+  lassign [$inst getLocation] x y
+  set delayed [new_clock_buffer [$inst getName]_delay $clock_gate_delay $output $x $y]
+  set drive [new_clock_buffer [$inst getName]_drive $clock_gate_buffer $delayed [expr {$x + [um 4.0]}] $y]
+  foreach term $loads {
+    $term disconnect
+    $term connect $drive
+  }
+}
+foreach inst $crowded {
+  split_clock_loads $inst $clock_fanout_limit
+}
+dict for {name inst} $slow_leaves {
+  split_clock_loads $inst [expr {([llength [clock_loads [[$inst findITerm X] getNet]]] + 1) / 2}]
+}
+dict for {name steps} $lifts {
+  set leaf [dict get $leaf_inst $name]
+  lassign [$leaf getLocation] x y
+  set net [[$leaf findITerm A] getNet]
+  for {set step 0} {$step < $steps} {incr step} {
+    set net [new_clock_buffer ${name}_lift_$step $skew_buffer $net [expr {$x - [um 2.0] * ($step + 1)}] $y]
+  }
+  [$leaf findITerm A] disconnect
+  [$leaf findITerm A] connect $net
+  puts [format "clock eco: %s lifted by %d repeaters, its earliest port register %.3f ns from the mean" \
+    $name $steps [dict get $leaf_early $name]]
+}
+
+set changed [legalize_changes $before]
+reroute_changes $changed 5_3_clock
+save_stage 5_3_clock
