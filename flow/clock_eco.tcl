@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 # the clock as routed, with sign-off's corner scaling
 read_extraction 5_route
 report_stage 5_3_clock_before
-set before [cell_snapshot]
+set before [layout_snapshot]
 
 # input pins on a net, without the route's antenna diodes
 proc clock_loads {net} {
@@ -216,5 +216,5 @@ dict for {name steps} $lifts {
 }
 
 set changed [legalize_changes $before]
-reroute_changes $changed 5_3_clock
+reroute_changes $before $changed 5_3_clock
 save_stage 5_3_clock

@@ -128,22 +128,37 @@ proc remove_rebuffer_chains {} {
   }
 }
 
-# master and location of every cell, so that an ECO can tell new, resized and moved cells apart
-proc cell_snapshot {} {
+# master and location of every cell and the pins of every net, so that an ECO can tell new,
+# resized, moved and reconnected objects apart
+proc layout_snapshot {} {
   set cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
-  return $cells
+  return [dict create cells $cells nets [net_pins]]
+}
+
+proc net_pins {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach term [$net getITerms] {
+      lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
 }
 
 # Only new and resized cells are legalized. In run r7 three hold buffers legalized without
 # this moved 3,340 routed cells, and each of their nets had to be routed again.
 proc legalize_changes {before} {
+  set cells [dict get $before cells]
   set changed {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
       }
@@ -161,11 +176,13 @@ proc legalize_changes {before} {
   return $changed
 }
 
-# The wires of every net on a changed cell are routed again, then diodes go in one round at a
-# time, each followed by the router on the nets that they touch. Called inside an incremental
+# The wires of every net on a changed cell, and of every net whose pins changed, are routed
+# again, then diodes go in one round at a time, each followed by the router on the nets that they touch. Called inside an incremental
 # global route. A pin of each such net is connected again, so that the global router counts
 # the net as changed also where the edit came before the incremental route started.
-proc reroute_changes {changed stage} {
+# Nets whose pins changed count too: a pin swap leaves its cell where it was, and in run r12
+# the wires it left on the swapped nets stopped the router with DRT-0206.
+proc reroute_changes {before changed stage} {
   set dirty [dict create]
   foreach inst $changed {
     foreach term [$inst getITerms] {
@@ -175,10 +192,18 @@ proc reroute_changes {changed stage} {
       }
     }
   }
+  set old_nets [dict get $before nets]
+  dict for {name pins} [net_pins] {
+    if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne $pins} {
+      dict set dirty $name [[ord::get_db_block] findNet $name]
+    }
+  }
   dict for {name net} $dirty {
     set term [lindex [$net getITerms] 0]
-    $term disconnect
-    $term connect $net
+    if {$term ne ""} {
+      $term disconnect
+      $term connect $net
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire

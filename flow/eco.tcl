@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_extraction 5_3_clock
 report_stage 5_4_eco_before
-set before [cell_snapshot]
+set before [layout_snapshot]
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock Metal3-$max_route_layer
 foreach {layer adjustment} $layer_adjustment {
@@ -25,6 +25,7 @@ repair_timing -hold -hold_margin $eco_hold_margin
 
 set changed [legalize_changes $before]
 report_stage 5_4_eco_repaired
+save_stage 5_4_eco_repaired
 global_route -start_incremental
-reroute_changes $changed 5_4_eco
+reroute_changes $before $changed 5_4_eco
 save_stage 5_4_eco
