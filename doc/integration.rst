@@ -72,7 +72,7 @@ Hand-off views
    * - ``larch_hdrc_slow.lib``, ``larch_hdrc_typ.lib``, ``larch_hdrc_fast.lib``
      - Timing models of functional mode
 
-The kit's extraction rules have a single process corner, and the one SPEF file is used at every corner. The SDC files are written by the timing tool from the project's constraints, so every port budget names as its reference pin the register clock pin nearest the mean clock arrival. They are valid with this netlist and SPEF only.
+The kit's extraction rules have a single process corner, and the SPEF file holds the nominal extraction. The slow and fast timing models are made with copies of it whose capacitance is scaled by 1.12 and 0.88, as sign-off reads those corners, so a chip-level timer reading ``larch_hdrc.spef`` should apply the same scale. The SDC files are written by the timing tool from the project's constraints, so every port budget names as its reference pin the register clock pin nearest the mean clock arrival. They are valid with this netlist and SPEF only.
 
 Each timing model is made with only its own corner's libraries loaded, because with several corners loaded the tool gives the fast model the clock-to-output delays of the slow corner. The models are made from the functional constraints without the budgets' driving cell, to avoid counting the chip's driver twice in the setup and hold times. The tool sets port delays, loads and OCV derates aside while it builds a model, and the chip level applies its own. Every model carries the minimum and maximum insertion delay of each clock port (``min_clock_tree_path`` and ``max_clock_tree_path``), against which the chip-level tree is balanced. Scan shift, scan capture and memory test have no model and are timed flat with the netlist, the SPEF and the SDC of the mode.
 

@@ -220,37 +220,27 @@ proc reroute_changes {before changed stage} {
     detailed_route -output_drc $report -droute_end_iter $::antenna_route_passes -verbose 1
   }
 
-  # The router's last passes leave shorts and spacing faults where signal wires cross the
-  # grid's via stacks in the band (24 shorts to a supply in run r9). Those nets are routed
-  # again from their global routes, once.
-  set stuck [violating_nets $report]
-  if {[llength $stuck]} {
-    global_route -start_incremental
-    foreach net $stuck {
-      odb::dbWire_destroy [$net getWire]
+  # Nets that the repair made before the incremental route started are new to the global
+  # router, which leaves them without a route (1,214 nets in run r12). A full global route gives
+  # them guides, and the router then routes them beside the wires that stand.
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
     }
-    puts "$stage: [llength $stuck] nets with violations routed again"
-    global_route -end_incremental
+  }
+  puts "$stage: $unrouted nets without wires after the router"
+  if {$unrouted > 0} {
+    global_route -congestion_iterations 15 -allow_congestion
     detailed_route -output_drc $report -droute_end_iter $::route_passes -verbose 1
+    for {set round 0} {$round < $::antenna_rounds} {incr round} {
+      if {[check_antennas] == 0} break
+      repair_antennas $::antenna_cell -iterations 1 -ratio_margin 30
+      global_connect
+      detailed_route -output_drc $report -droute_end_iter $::antenna_route_passes -verbose 1
+    }
   }
   check_antennas -report_file $::build_dir/${stage}_antenna.rpt
   global_connect
   check_placement
-}
-
-# signal nets that the router's violation report names
-proc violating_nets {report} {
-  set nets [dict create]
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    if {![regexp {^\s*srcs:} $line]} continue
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        dict set nets $name $net
-      }
-    }
-  }
-  close $file
-  return [dict values $nets]
 }

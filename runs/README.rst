@@ -166,6 +166,26 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 35 router violations; 9 shorts in sign-off's routing check; DRC clean (main rules)
      - 1,182,996 (final)
      - 54,672
+   * - :doc:`r11 <r11_r12_routed_eco>`
+     - 681215d, IIR stage
+     - r9's route; one repair round inside the incremental route, clock buffers split, router again on the changed nets
+     - -3.633 (routed, flow's corner copies); -0.266 before routing
+     - -365.4 (routed)
+     - -0.461 (routed)
+     - 
+     - 27 router violations
+     - 1,203,948 (routed)
+     - 
+   * - :doc:`r12 <r11_r12_routed_eco>`
+     - 681215d, IIR stage
+     - GDS and whole sign-off run (DRC in a run of its own); r9's route, clock step, then repair step on its extraction
+     - -0.549 (routed, flow's corner copies); -2.138 after the clock step, -0.487 before routing
+     - -9.5 (routed)
+     - -0.179 (routed)
+     - 
+     - 133 router violations (128 shorts, 59 of them with the Metal4 obstructions over the line store column)
+     - 1,205,017 (routed)
+     - 
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
 

@@ -1,0 +1,110 @@
+Clock edits and repair on the routed database
+=============================================
+
+Runs r11 and r12 start from run r9's routed database (the same netlist, placement, tree and route, rebuilt by the committed scripts) and add stages that correct the clock and repair the data paths on the extraction of the routed wires. Run r9 had no repair after routing, and sign-off found setup at -2.163 ns, hold at -0.838 ns, 282 pins over the slew limit and port registers up to 0.849 ns from the mean clock arrival.
+
+Extraction against sign-off
+---------------------------
+
+The flow's extraction used the nominal capacitance at every corner, while sign-off scales it by 1.12 at slow and 0.88 at fast (the ``*C_UNIT`` line of its SPEF files). On r9's route the flow read -1.312 ns of setup where sign-off read -2.163 ns. The extraction step now writes a copy a corner with sign-off's scale, and with those copies the flow's timer gives sign-off's figures on r9's route exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - r9, routed
+     - Flow, nominal SPEF
+     - Flow, corner copies
+     - Sign-off (r9a)
+   * - setup, slow (ns)
+     - -1.312
+     - -2.163
+     - -2.163
+   * - hold, slow / fast (ns)
+     - -0.614 / -0.518
+     - -0.838 / -0.441
+     - -0.838 / -0.441
+   * - slew / capacitance violations
+     - 196 / 70
+     - 282 / 99
+     - 282 / 99
+
+Run r11: one repair round inside the incremental route
+------------------------------------------------------
+
+Run r11 split the two clock buffers over the fanout limit and nine leaf nets with high clock slew, then ran ``repair_design``, ``repair_timing -setup`` and ``repair_timing -hold`` between ``global_route -start_incremental`` and ``-end_incremental``, legalized only the new and resized cells, and routed their nets again (1,366 cells, 2,686 nets). Unlike the repair stage of run r6, every other cell stayed where it was. Before routing, the repair reported setup at -0.266 ns and hold met, with 91 slew and 46 capacitance violations left. After routing and extraction:
+
+::
+
+    5_3_eco_extracted slow: setup wns -3.633 tns -365.37 hold wns -0.461 tns -2.08
+    5_3_eco_extracted fast: setup wns 2.491 tns 0.00 hold wns -0.363 tns -2.06
+    5_3_eco_extracted: 273 slew and 112 capacitance violations
+
+The worst path runs from a stored low-gain offset of lane 2 to the fusion lane's P3 register through a hold buffer (``sg13g2_dlygate4sd3_1``, 0.81 ns) and a ``sg13g2_buf_1`` from the fanout repair that drives 0.60 pF with 3.8 ns of slew. The nets that a repair creates had no parasitics at all during the round (``EST-0027 no estimated parasitics. Using wire load models``), so the repair took both for free. A first run of the same stage without the clock edits gave the same figures before routing and stopped before writing its database.
+
+Two changes followed. The repair round now times new and changed nets on the placement estimate, with the extraction read over it for the rest (``estimate_parasitics -placement``, then ``read_spef`` for each corner). And the clock is corrected in a stage of its own, routed and extracted, so that the repair sees the clock it is repairing against.
+
+Run r12: clock step, then repair
+--------------------------------
+
+The clock step gave the offset filter's write gate, whose ``sg13g2_slgcp_1`` drove its 900 um wire with 1.69 ns of slew, a delay cell and a ``sg13g2_buf_16`` beside it. It split the same two root buffers and nine leaf nets as r11, and lifted 120 leaves of the upper tree (the FIFO, packer and coded output registers) whose port registers came more than 0.4 ns before the mean arrival, by 1 to 4 ``sg13g2_buf_2`` repeaters each. It changed 319 cells and routed 425 nets again. On its own extraction, against r9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed, flow's corner copies
+     - r9
+     - r12 clock step
+   * - setup, slow (ns)
+     - -2.163, TNS -60.0
+     - -2.138, TNS -63.1
+   * - hold, slow / fast (ns)
+     - -0.838 / -0.441
+     - -0.482 / -0.372
+   * - slew / capacitance violations
+     - 282 / 99
+     - 263 / 95
+   * - latest scan-chain end from the mean (ns)
+     - +0.849 (sign-off)
+     - +0.455
+
+The router ended the clock step with 21 violations, all shorts between a signal and a supply on Metal2 and Metal3 at the grid's via stacks in the band. Routing the seven nets involved again from their global routes left 28. The clock step ran before two later changes to the shared reroute procedure (below). For its edits both give the same nets to route again, because every net whose pins it changed carries one of its new buffers, and that was not checked by running it again.
+
+The first repair run on the clock step's database stopped inside ``repair_timing -setup`` with ``GRT-0703 No segment was found in the routing that connects to the pin position``. The repair now runs before the incremental route starts, and a pin of every net on a changed cell is connected again once it has started, so that the global router routes those nets. The second got through the repair (setup -0.487 ns, TNS -10.7 ns, hold met at +0.055 ns, 89 slew and 39 capacitance violations, before routing) and then stopped in the router with ``DRT-0206 checkConnectivity error``: the repair had swapped the input pins of 27 gates, which leaves the cells where they were, so their nets kept wires that ended on the wrong pins. The stages now also route again every net whose pins changed, and the repair step saves its database before routing.
+
+The third run of the repair step gave the same figures before routing. It changed 1,313 cells and routed 2,550 nets again. Antenna repair took 25 nets to none in one round. On the final route's extraction, against r9 at sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed
+     - r9 (sign-off)
+     - r12 (flow's corner copies)
+   * - setup, slow (ns)
+     - -2.163, TNS -57.2
+     - -0.549, TNS -9.5
+   * - hold, slow / fast (ns)
+     - -0.838 / -0.441
+     - -0.179 / -0.172
+   * - slew / capacitance violations
+     - 282 / 99
+     - 151 / 57
+   * - router violations
+     - 35
+     - 133
+
+::
+
+    5_4_eco_extracted slow: setup wns -0.549 tns -9.53 hold wns -0.179 tns -0.18
+    5_4_eco_extracted fast: setup wns 2.580 tns 0.00 hold wns -0.172 tns -1.27
+    5_4_eco_extracted: 151 slew and 57 capacitance violations
+
+Routing got worse. The router left 96 violations after the antenna round, and routing the 12 nets involved again from their global routes left 133 (128 shorts). In the clock step the same step had taken 21 to 28, so it does harm and should go. 59 of the shorts are Metal4 wires of a few read-data nets of the line store (``macro_rdata[25]``, ``macro_rdata[27]``) and one buffer net over the line-store column, against the Metal4 obstructions that the global route stage puts over every macro and against the macros' supply pins. Run r11, which repaired inside the incremental route, left 27 router violations, so the global routes of the changed nets made after the repair are the first suspect.
+
+Sign-off of run r12
+-------------------
+
+Sign-off (every check but DRC, then DRC alone) ran on r12's database with fill. It read setup at -0.5485 ns (62 endpoints, TNS -9.52 ns) and hold at -0.179 ns at slow and -0.172 ns at fast, the figures of the flow's corner copies to the picosecond. The antenna check passes, so its pending row no longer holds for this layout. Clock slew at typical passes. The port registers of ``func`` and ``mbist`` lie within 0.5004 ns of the mean arrival, one register (``p0_data[53]``) 0.4 ps over the bar, against 0.849 ns and 128 registers in r9a. In ``capture`` mode 3,821 registers count as port registers, and 116 of them are over, the earliest in rate control at -0.662 ns: the clock step lifted only the port registers of the functional constraints.
+
+The parasitics check failed: 1,214 of 77,301 nets have no parasitics, and they have no wires. They are nets that the repair made (hold buffers, repair buffers) before the incremental route started, which the global router did not know, so they got no guides and the router left them out. Their loads were timed without wire in the flow's report as well as in sign-off's, so r12's timing figures are optimistic on those nets, and r12 is not adopted: the README, the picture and the pending rows stay with r9a.
+
+The reroute procedure now looks for nets without wires after the router, gives them guides with a full global route, and runs the router and the antenna rounds again. It no longer routes the nets with violations again from their global routes, which had made both steps of r12 worse. A run that takes r12's database through that completion (r12b) follows below when it has finished.
