@@ -215,7 +215,7 @@ proc reroute_changes {before changed stage} {
   detailed_route -output_drc $report -droute_end_iter $::route_passes -verbose 1
   for {set round 0} {$round < $::antenna_rounds} {incr round} {
     if {[check_antennas] == 0} break
-    repair_antennas $::antenna_cell -iterations 1 -ratio_margin 30
+    repair_antennas $::antenna_cell -iterations 1 -ratio_margin 30 -allow_congestion
     global_connect
     detailed_route -output_drc $report -droute_end_iter $::antenna_route_passes -verbose 1
   }
@@ -235,7 +235,7 @@ proc reroute_changes {before changed stage} {
     detailed_route -output_drc $report -droute_end_iter $::route_passes -verbose 1
     for {set round 0} {$round < $::antenna_rounds} {incr round} {
       if {[check_antennas] == 0} break
-      repair_antennas $::antenna_cell -iterations 1 -ratio_margin 30
+      repair_antennas $::antenna_cell -iterations 1 -ratio_margin 30 -allow_congestion
       global_connect
       detailed_route -output_drc $report -droute_end_iter $::antenna_route_passes -verbose 1
     }

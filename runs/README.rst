@@ -179,11 +179,11 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
    * - :doc:`r12 <r11_r12_routed_eco>`
      - 681215d, IIR stage
      - GDS and whole sign-off run (DRC in a run of its own); r9's route, clock step, then repair step on its extraction
-     - -0.549 (routed, flow's corner copies); -2.138 after the clock step, -0.487 before routing
-     - -9.5 (routed)
-     - -0.179 (routed)
+     - -0.549 (sign-off, equal to the flow's corner copies); -2.138 after the clock step, -0.487 before routing
+     - -9.5 (sign-off)
+     - -0.179 (sign-off)
      - 
-     - 133 router violations (128 shorts, 59 of them with the Metal4 obstructions over the line store column)
+     - 133 router violations (128 shorts, 59 of them with the Metal4 obstructions over the line store column); sign-off: 1,214 nets without wires, 6 shorts; DRC not completed
      - 1,205,017 (routed)
      - 
 
