@@ -183,7 +183,7 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - -9.5 (sign-off)
      - -0.179 (sign-off)
      - 
-     - 133 router violations (128 shorts, 59 of them with the Metal4 obstructions over the line store column); sign-off: 1,214 nets without wires, 6 shorts; DRC not completed
+     - 133 router violations (128 shorts, 59 of them with the Metal4 obstructions over the line store column); sign-off: 1,214 nets without wires, 6 shorts; DRC one M5.b marker (main rules)
      - 1,205,017 (routed)
      - 
 

@@ -107,7 +107,7 @@ Sign-off (every check but DRC, then DRC alone) ran on r12's database with fill. 
 
 The parasitics check failed: 1,214 of 77,301 nets have no parasitics, and they have no wires. They are nets that the repair made (hold buffers, repair buffers) before the incremental route started, which the global router did not know, so they got no guides and the router left them out. Their loads were timed without wire in the flow's report as well as in sign-off's, so r12's timing figures are optimistic on those nets, and r12 is not adopted: the README, the picture and the pending rows stay with r9a.
 
-The routing check found the same 1,214 nets open and 6 shorts between a signal and a supply (r9a: 9), five of them Metal4 wires and vias of the line store's read data at the line-store column. LVS found the 1,214 opens and one short (VDD and VSS with ``u_line_store.macro_rdata[30]``). The static drop on VDD is 1.6178% (r9a: 1.617%), and mutants stay at 25 of 30. DRC was not completed for r12.
+The routing check found the same 1,214 nets open and 6 shorts between a signal and a supply (r9a: 9), five of them Metal4 wires and vias of the line store's read data at the line-store column. LVS found the 1,214 opens and one short (VDD and VSS with ``u_line_store.macro_rdata[30]``). The static drop on VDD is 1.6178% (r9a: 1.617%), and mutants stay at 25 of 30. DRC on the kit's main rules (65 minutes) found one marker, ``M5.b`` (Metal5 space) at (2741.76, 997.68) um, where the router had left a Metal5 spacing fault between VSS and ``u_line_store.macro_rdata[30]``.
 
 The reroute procedure now looks for nets without wires after the router, gives them guides with a full global route, and runs the router and the antenna rounds again. It no longer routes the nets with violations again from their global routes, which had made both steps of r12 worse.
 
