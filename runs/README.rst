@@ -186,6 +186,16 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 133 router violations (128 shorts, 59 of them with the Metal4 obstructions over the line store column); sign-off: 1,214 nets without wires, 6 shorts; DRC one M5.b marker (main rules)
      - 1,205,017 (routed)
      - 
+   * - :doc:`r12b <r11_r12_routed_eco>`
+     - 681215d, IIR stage
+     - r12's database with its unrouted nets completed (full global route, router, two antenna rounds), fill and GDS
+     - -2.083 (routed, flow's corner copies)
+     - -47.6 (routed)
+     - -0.038 (routed)
+     - 
+     - 102 router violations (shorts)
+     - 1,205,344 (routed)
+     - 
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
 

@@ -114,4 +114,12 @@ The reroute procedure now looks for nets without wires after the router, gives t
 Run r12b: r12 with its unrouted nets completed
 ----------------------------------------------
 
-Run r12b takes r12's database through that completion. The full global route ended with congestion, as the first route does (``GRT-0115``), and the router then routed the 1,214 nets and ended with 34 violations, against r12's 133. The antenna round that followed stopped the router with ``DRT-0352 Input route guides are congested``, as in run r8: the antenna repair reroutes globally without leave to congest. The antenna repair in the reroute procedure now has ``-allow_congestion``, and r12b was started again with it.
+Run r12b takes r12's database through that completion. The full global route ended with congestion, as the first route does (``GRT-0115``), and the router then routed the 1,214 nets and ended with 34 violations, against r12's 133. The antenna round that followed stopped the router with ``DRT-0352 Input route guides are congested``, as in run r8: the antenna repair reroutes globally without leave to congest. The antenna repair in the reroute procedure now has ``-allow_congestion``, and r12b was started again with it. This time the router ended with 34 violations, two antenna rounds took 31 nets to none, and every net has a wire. On the extraction of the completed route:
+
+::
+
+    5_4_eco_extracted slow: setup wns -2.083 tns -47.58 hold wns 0.073 tns 0.00
+    5_4_eco_extracted fast: setup wns 2.565 tns 0.00 hold wns -0.038 tns -0.05
+    5_4_eco_extracted: 182 slew and 76 capacitance violations
+
+With the repair's nets routed, setup is back near r9's (-2.083 ns against -2.163 ns, TNS -47.6 against -57.2 ns), while hold is nearly met (r9: -0.838 and -0.441 ns). The five worst paths start at one stored high-gain offset of lane 3 and end at the fusion lane's P3 registers, through a hold buffer (``sg13g2_dlygate4sd3_1``) that drives 0.37 pF with 2.3 ns of slew once routed: the repair placed it where its output wire is long, and timed it with r12's estimate. The router's last passes after the antenna rounds left 102 shorts. The procedure that the committed flow runs gives the same commands as r12b's completion, but r12's database was made with the older copy described above, so r12b is not what a clean rebuild gives.
