@@ -4,7 +4,7 @@ Larch-HDRC is the dual-gain HDR fusion and raw compression block of a cinema cam
 
 ![Routed design, run r9: the pipeline in the south band, Metal5 in red, TopMetal1 in blue](runs/layout.png)
 
-The design is **not signed off**. The RTL was frozen at commit 905c282 and changed once since, at commit 681215d, which gives the offset IIR update a pipeline stage of its own (see the specification, section RTL freeze). Run r9 took it through the whole flow to GDS on the frozen outline, with the register clock tree rooted in the south band and the macro clock lead trimmed to 1.2 ns, and sign-off ran on that layout in every mode. DRC on the kit's main rules is clean (its extra rules are left out, as at a release). Setup misses by 2.163 ns at 134 endpoints and hold by 0.838 ns, since nothing repairs timing after routing; 282 pins are over the slew limit, and the port registers lie up to 0.849 ns from the mean clock arrival. Routing leaves 9 shorts to the supplies, 23 nets break the antenna rule, and the static drop on VDD (1.617%) misses its bar by 0.017 points. Every open item stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. The RTL was frozen at commit 905c282 and changed once since, at commit 681215d, which gives the offset IIR update a pipeline stage of its own (see the specification, section RTL freeze). Run r9 took it through the whole flow to GDS on the frozen outline, with the register clock tree rooted in the south band and the macro clock lead trimmed to 1.2 ns, and sign-off ran on that layout in every mode. DRC on the kit's main rules is clean (its extra rules are left out, as at a release). Setup misses by 2.163 ns at 134 endpoints and hold by 0.838 ns, since that flow repaired nothing after routing; 282 pins are over the slew limit, and the port registers lie up to 0.849 ns from the mean clock arrival. Routing leaves 9 shorts to the supplies, 23 nets break the antenna rule, and the static drop on VDD (1.617%) misses its bar by 0.017 points. Every open item stands in `signoff/pending` with its figure and cause.
 
 The flow has since gained two stages after the route (runs r11, r12 and r12b): a clock step that corrects the routed tree on the extraction of its wires, and a repair step for slew, load, setup and hold on the extraction of the corrected tree. Run r12 left 1,214 of the repair's nets without wires, so its sign-off figures (setup -0.549 ns) are optimistic and it is not adopted. With those nets routed (r12b), the flow's extraction reads setup at -2.083 ns and hold at -0.038 ns, with 182 slew and 76 capacitance pins over and 102 router shorts. The figures above and in `signoff/pending` remain r9a's until a layout from the corrected flow has been signed off.
 
