@@ -123,3 +123,38 @@ Run r12b takes r12's database through that completion. The full global route end
     5_4_eco_extracted: 182 slew and 76 capacitance violations
 
 With the repair's nets routed, setup is back near r9's (-2.083 ns against -2.163 ns, TNS -47.6 against -57.2 ns), while hold is nearly met (r9: -0.838 and -0.441 ns). The five worst paths start at one stored high-gain offset of lane 3 and end at the fusion lane's P3 registers, through a hold buffer (``sg13g2_dlygate4sd3_1``) that drives 0.37 pF with 2.3 ns of slew once routed: the repair placed it where its output wire is long, and timed it with r12's estimate. The router's last passes after the antenna rounds left 102 shorts. The procedure that the committed flow runs gives the same commands as r12b's completion, but r12's database was made with the older copy described above, so r12b is not what a clean rebuild gives.
+
+Sign-off of run r12b, every check but DRC, against r9a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r9a
+     - r12b
+   * - slack
+     - setup -2.163 ns (134 endpoints); hold -0.838 ns slow, -0.441 ns fast
+     - setup -2.0825 ns (149 endpoints, TNS -46.7 ns); hold -0.038 ns fast (23 endpoints), -0.0037 ns typical (3, ``pix_data[16]``)
+   * - clocks
+     - functional port registers 0.849 ns from the mean (128 over); 11 pins over 150 ps of clock slew at typical
+     - functional port registers within the bar; ``capture`` port registers 0.669 ns (115 of 3,821 over); one pin at 150.48 ps (``cod_data[62]``)
+   * - electrical, slow
+     - 282 slew, 99 capacitance, 2 fanout
+     - 182 slew, 74 capacitance, none over fanout
+   * - antenna
+     - 23 nets
+     - none (the pending row then fails the check, since nothing fails under it)
+   * - routing
+     - 9 shorts
+     - 4 shorts, Metal4 and Via4 of the line store's read data at the line-store column
+   * - LVS
+     - 2 shorts
+     - 2 shorts, VDD and VSS with line-store read-data nets
+   * - IR drop, VDD
+     - 1.617%
+     - 1.6218%
+   * - parasitics
+     - pass
+     - pass
+
+Mutants stay at 25 of 30. Lock, design, bench, coverage, gatesim, size, equivalence, RTL, structure, crossings, placement, macros, grid, power, corners, parasitics, SDC, constraints, exceptions and goals pass, as in r9a. r12b is better than r9a on every timing and electrical item and on antennas and routing shorts, and slightly worse on IR drop. It is still not adopted, because it cannot be rebuilt from the committed scripts (see above); the next run rebuilds it with them.
