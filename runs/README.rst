@@ -188,12 +188,12 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 
    * - :doc:`r12b <r11_r12_routed_eco>`
      - 681215d, IIR stage
-     - r12's database with its unrouted nets completed (full global route, router, two antenna rounds), fill and GDS
-     - -2.083 (routed, flow's corner copies)
-     - -47.6 (routed)
-     - -0.038 (routed)
+     - GDS and whole sign-off run (DRC in a run of its own); r12's database with its unrouted nets completed (full global route, router, two antenna rounds)
+     - -2.083 (sign-off, equal to the flow's corner copies)
+     - -46.7 (sign-off)
+     - -0.038 (sign-off)
      - 
-     - 102 router violations (shorts)
+     - 102 router violations (shorts); sign-off: 4 shorts, DRC clean (main rules)
      - 1,205,344 (routed)
      - 
 

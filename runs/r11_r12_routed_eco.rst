@@ -124,7 +124,7 @@ Run r12b takes r12's database through that completion. The full global route end
 
 With the repair's nets routed, setup is back near r9's (-2.083 ns against -2.163 ns, TNS -47.6 against -57.2 ns), while hold is nearly met (r9: -0.838 and -0.441 ns). The five worst paths start at one stored high-gain offset of lane 3 and end at the fusion lane's P3 registers, through a hold buffer (``sg13g2_dlygate4sd3_1``) that drives 0.37 pF with 2.3 ns of slew once routed: the repair placed it where its output wire is long, and timed it with r12's estimate. The router's last passes after the antenna rounds left 102 shorts. The procedure that the committed flow runs gives the same commands as r12b's completion, but r12's database was made with the older copy described above, so r12b is not what a clean rebuild gives.
 
-Sign-off of run r12b, every check but DRC, against r9a:
+Sign-off of run r12b against r9a:
 
 .. list-table::
    :header-rows: 1
@@ -157,4 +157,4 @@ Sign-off of run r12b, every check but DRC, against r9a:
      - pass
      - pass
 
-Mutants stay at 25 of 30. Lock, design, bench, coverage, gatesim, size, equivalence, RTL, structure, crossings, placement, macros, grid, power, corners, parasitics, SDC, constraints, exceptions and goals pass, as in r9a. r12b is better than r9a on every timing and electrical item and on antennas and routing shorts, and slightly worse on IR drop. It is still not adopted, because it cannot be rebuilt from the committed scripts (see above); the next run rebuilds it with them.
+DRC on the kit's main rules, in a run of its own, is clean (59 minutes; r12 had one Metal5 spacing marker). Mutants stay at 25 of 30. Lock, design, bench, coverage, gatesim, size, equivalence, RTL, structure, crossings, placement, macros, grid, power, corners, parasitics, SDC, constraints, exceptions and goals pass, as in r9a. r12b is better than r9a on every timing and electrical item and on antennas and routing shorts, and slightly worse on IR drop. It is still not adopted, because it cannot be rebuilt from the committed scripts (see above); the next run rebuilds it with them.
