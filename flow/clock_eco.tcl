@@ -124,15 +124,16 @@ foreach pin $clk_pins {
   }
 }
 
-# Port registers (those on a data path from an input port or to an output port) must see the
-# clock within 0.5 ns of the mean register arrival (sign-off's port-skew bar). Leaves that bring
-# their port registers too early get repeaters in front of them, as many as the gap takes.
-# Reset pins are left out: the reset and test-mode inputs reach every register that way.
+# Port registers (those on a path from an input port or to an output port) must see the clock
+# within 0.5 ns of the mean register arrival (sign-off's port-skew bar), in every mode. Leaves that
+# bring their port registers too early get repeaters in front of them, as many as the gap takes.
+# Reset pins count: in capture mode the test-mode bypass takes rst_n straight to 3,821 registers,
+# and 115 of them were over the bar in run r12b.
 set port_registers [dict create]
 foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 \
                     -endpoint_path_count 1 -unique_paths_to_endpoint] {
   set pin [[$path_end path] pin]
-  if {[get_property $pin lib_pin_name] ni $data_pins} continue
+  if {[get_property $pin lib_pin_name] ni $port_pins} continue
   dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
 }
 foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \

@@ -1,6 +1,8 @@
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage 5_3_clock
+set input $::env(ECO_INPUT)
+set stage $::env(ECO_STAGE)
+load_stage $input
 set_propagated_clock [all_clocks]
 
 # Slack, slew and load of the wires as routed, with sign-off's corner scaling. The placement
@@ -8,8 +10,8 @@ set_propagated_clock [all_clocks]
 # wires at all, and in run r11 a hold buffer and a sg13g2_buf_1 on 0.6 pF went onto a path
 # that then missed setup by 3.6 ns.
 estimate_parasitics -placement
-read_extraction 5_3_clock
-report_stage 5_4_eco_before
+read_extraction $input
+report_stage ${stage}_before
 set before [layout_snapshot]
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock Metal3-$max_route_layer
@@ -24,8 +26,8 @@ repair_timing -setup -setup_margin 0.0 -repair_tns $eco_repair_tns
 repair_timing -hold -hold_margin $eco_hold_margin
 
 set changed [legalize_changes $before]
-report_stage 5_4_eco_repaired
-save_stage 5_4_eco_repaired
+report_stage ${stage}_repaired
+save_stage ${stage}_repaired
 global_route -start_incremental
-reroute_changes $before $changed 5_4_eco
-save_stage 5_4_eco
+reroute_changes $before $changed $stage
+save_stage $stage

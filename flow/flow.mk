@@ -57,14 +57,24 @@ $(FLOW_BUILD)/%.spef: $(FLOW_BUILD)/%.odb flow/extract.tcl
 $(FLOW_BUILD)/5_3_clock.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef flow/clock_eco.tcl
 	$(call run_openroad,flow/clock_eco.tcl,5_3_clock)
 
+$(FLOW_BUILD)/5_4_eco.odb: export ECO_INPUT = 5_3_clock
+$(FLOW_BUILD)/5_4_eco.odb: export ECO_STAGE = 5_4_eco
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_clock.odb $(FLOW_BUILD)/5_3_clock.spef flow/eco.tcl
 	$(call run_openroad,flow/eco.tcl,5_4_eco)
 
-$(FLOW_BUILD)/5_4_eco_extracted.rpt: export REPORT_STAGE = 5_4_eco
-$(FLOW_BUILD)/5_4_eco_extracted.rpt: $(FLOW_BUILD)/5_4_eco.spef flow/route_report.tcl
-	$(call run_openroad,flow/route_report.tcl,5_4_eco_extracted)
+# A second round on the first one's extraction. The first round times the nets that it makes
+# on placement estimates, which know nothing of the macros: in run r12b a hold buffer's net from
+# an offset channel to the band was estimated at 560 um and routed at 1,772 um around the column.
+$(FLOW_BUILD)/5_5_eco.odb: export ECO_INPUT = 5_4_eco
+$(FLOW_BUILD)/5_5_eco.odb: export ECO_STAGE = 5_5_eco
+$(FLOW_BUILD)/5_5_eco.odb: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_4_eco.spef flow/eco.tcl
+	$(call run_openroad,flow/eco.tcl,5_5_eco)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_4_eco_extracted.rpt flow/finish.tcl
+$(FLOW_BUILD)/5_5_eco_extracted.rpt: export REPORT_STAGE = 5_5_eco
+$(FLOW_BUILD)/5_5_eco_extracted.rpt: $(FLOW_BUILD)/5_5_eco.spef flow/route_report.tcl
+	$(call run_openroad,flow/route_report.tcl,5_5_eco_extracted)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_5_eco.odb $(FLOW_BUILD)/5_5_eco_extracted.rpt flow/finish.tcl
 	$(call run_openroad,flow/finish.tcl,6_final)
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/stream.py
@@ -78,8 +88,8 @@ place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 global-route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_route.odb
-eco: $(FLOW_BUILD)/5_4_eco.odb
-route-report: $(FLOW_BUILD)/5_4_eco_extracted.rpt
+eco: $(FLOW_BUILD)/5_5_eco.odb
+route-report: $(FLOW_BUILD)/5_5_eco_extracted.rpt
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 

@@ -134,9 +134,10 @@ set clock_gate_delay sg13g2_dlygate4sd3_1
 # the kit's Liberty fanout limit, which binds clock nets too
 set clock_fanout_limit 8
 set clock_split_buffer sg13g2_buf_8
-# clock slew at a register at slow above which its leaf net is split; sign-off's limit is 150 ps at typical
-set clock_sink_slew 0.18
-set data_pins {D SCD SCE}
+# clock slew at a register at slow above which its leaf net is split; sign-off's limit is 150 ps at
+# typical, and 0.18 ns left one pin at 150.5 ps in run r12b
+set clock_sink_slew 0.17
+set port_pins {D SCD SCE RESET_B}
 set port_skew_trigger 0.4
 set port_skew_target 0.3
 set port_lift_step 0.12
