@@ -196,6 +196,26 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 102 router violations (shorts); sign-off: 4 shorts, DRC clean (main rules)
      - 1,205,344 (routed)
      - 
+   * - :doc:`r13a <r13_rebuild>`
+     - 681215d, IIR stage
+     - GDS; sign-off without DRC stopped after 25 minutes; rebuilt from synthesis with the flow of 1c70c90 (clock step, one repair round, completion of unrouted nets)
+     - -2.010 (sign-off, 129 endpoints)
+     - -43.1 (sign-off)
+     - -0.038 (sign-off)
+     - 
+     - sign-off: 5 shorts; DRC not run
+     - 1,205,322 (routed)
+     - 
+   * - :doc:`r13b <r13_rebuild>`
+     - 681215d, IIR stage
+     - GDS and whole sign-off run (DRC in a run of its own); r13a's route with the flow of e8e9ffe (clock step over every mode's port registers, two repair rounds)
+     - -0.686 (flow's corner copies)
+     - -5.43 (flow's corner copies)
+     - -0.040 (flow's corner copies)
+     - 
+     - 178 router violations
+     - 1,207,775 (routed)
+     - 
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
 
