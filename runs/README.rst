@@ -209,11 +209,11 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
    * - :doc:`r13b <r13_rebuild>`
      - 681215d, IIR stage
      - GDS and whole sign-off run (DRC in a run of its own); r13a's route with the flow of e8e9ffe (clock step over every mode's port registers, two repair rounds)
-     - -0.686 (flow's corner copies)
-     - -5.43 (flow's corner copies)
-     - -0.040 (flow's corner copies)
+     - -0.686 (sign-off, equal to the flow's corner copies)
+     - -5.13 (sign-off)
+     - -0.063 (sign-off)
      - 
-     - 178 router violations
+     - 178 router violations; sign-off: 5 shorts, DRC clean (main rules)
      - 1,207,775 (routed)
      - 
 

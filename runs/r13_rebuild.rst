@@ -65,4 +65,15 @@ The worst path is the one that r12b had, from a stored high-gain offset of lane 
      - 1,205,322
      - 1,207,775
 
-Run r13b is adopted, and the layout picture is of its final database.
+Sign-off of run r13b
+--------------------
+
+Sign-off ran on r13b's final database in two invocations, every check but DRC, then DRC alone. It reads setup at -0.6856 ns at 38 endpoints (TNS -5.13 ns), the flow's figure, and hold at -0.063 ns at fast (19 endpoints) and -0.025 ns at typical (2), worst from ``pix_data[56]`` into its P0 register; slow meets. The port registers of every mode now lie within 0.5 ns of the mean arrival, and one clock pin is over 150 ps of slew at typical (161.67 ps). 93 slew and 46 capacitance pins are over at slow, none over fanout. Antennas pass, so the antenna row left ``signoff/pending``. The routing check finds 5 shorts between the supplies and the line store's read data on Metal4 and Via4 at the line-store column, and LVS finds the 2 matching shorts. The drop on VDD is 1.6222%. DRC on the kit's main rules is clean (37 minutes). Mutants stay at 25 of 30, and sign-off now reports 4 others proved equivalent.
+
+::
+
+    SIGNOFF FAIL larch_hdrc (not signed off): 20 passed; failed: antenna, record; open: mutants, routing, ir, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults; not run: drc
+
+The antenna failure is the stale pending row, and the record failure compares r13b's figures with ``runs/signoff.csv``, which holds r9a's, because this run was not made with ``--record``. The project's scan shift passes on all eight chains. The clock report fails: ``clk`` register skew 1.485 ns at slow and 1.299 ns at fast against 1.00 ns, and the macro clock lead is -0.560 ns at line macro 1. A negative lead means that the macro's clock now arrives after its capture flops' clock, and its cause was not examined. The current-density and grid reports were not run on r13b.
+
+Run r13b is adopted, and the README, the layout picture and the pending rows carry its figures.
