@@ -70,11 +70,17 @@ $(FLOW_BUILD)/5_5_eco.odb: export ECO_STAGE = 5_5_eco
 $(FLOW_BUILD)/5_5_eco.odb: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_4_eco.spef flow/eco.tcl
 	$(call run_openroad,flow/eco.tcl,5_5_eco)
 
-$(FLOW_BUILD)/5_5_eco_extracted.rpt: export REPORT_STAGE = 5_5_eco
-$(FLOW_BUILD)/5_5_eco_extracted.rpt: $(FLOW_BUILD)/5_5_eco.spef flow/route_report.tcl
-	$(call run_openroad,flow/route_report.tcl,5_5_eco_extracted)
+# a third round on the second one's extraction
+$(FLOW_BUILD)/5_6_eco.odb: export ECO_INPUT = 5_5_eco
+$(FLOW_BUILD)/5_6_eco.odb: export ECO_STAGE = 5_6_eco
+$(FLOW_BUILD)/5_6_eco.odb: $(FLOW_BUILD)/5_5_eco.odb $(FLOW_BUILD)/5_5_eco.spef flow/eco.tcl
+	$(call run_openroad,flow/eco.tcl,5_6_eco)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_5_eco.odb $(FLOW_BUILD)/5_5_eco_extracted.rpt flow/finish.tcl
+$(FLOW_BUILD)/5_6_eco_extracted.rpt: export REPORT_STAGE = 5_6_eco
+$(FLOW_BUILD)/5_6_eco_extracted.rpt: $(FLOW_BUILD)/5_6_eco.spef flow/route_report.tcl
+	$(call run_openroad,flow/route_report.tcl,5_6_eco_extracted)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_6_eco.odb $(FLOW_BUILD)/5_6_eco_extracted.rpt flow/finish.tcl
 	$(call run_openroad,flow/finish.tcl,6_final)
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/stream.py
@@ -88,8 +94,8 @@ place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 global-route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_route.odb
-eco: $(FLOW_BUILD)/5_5_eco.odb
-route-report: $(FLOW_BUILD)/5_5_eco_extracted.rpt
+eco: $(FLOW_BUILD)/5_6_eco.odb
+route-report: $(FLOW_BUILD)/5_6_eco_extracted.rpt
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 

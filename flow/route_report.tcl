@@ -6,4 +6,5 @@ set_propagated_clock [all_clocks]
 
 # the extraction is read back as a SPEF, since extract_parasitics alone does not annotate the timer
 read_extraction $stage
+read_sdc $flow_sdc
 report_stage ${stage}_extracted

@@ -74,6 +74,6 @@ Sign-off ran on r13b's final database in two invocations, every check but DRC, t
 
     SIGNOFF FAIL larch_hdrc (not signed off): 20 passed; failed: antenna, record; open: mutants, routing, ir, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults; not run: drc
 
-The antenna failure is the stale pending row, and the record failure compares r13b's figures with ``runs/signoff.csv``, which holds r9a's, because this run was not made with ``--record``. The project's scan shift passes on all eight chains. The clock report fails: ``clk`` register skew 1.485 ns at slow and 1.299 ns at fast against 1.00 ns, and the macro clock lead is -0.560 ns at line macro 1. A negative lead means that the macro's clock now arrives after its capture flops' clock, and its cause was not examined. The current-density and grid reports were not run on r13b.
+The antenna failure is the stale pending row, and the record failure compares r13b's figures with ``runs/signoff.csv``, which holds r9a's, because this run was not made with ``--record``. The project's scan shift passes on all eight chains. The clock report fails on ``clk`` register skew, 1.485 ns at slow and 1.299 ns at fast against 1.00 ns. The macro clock lead passes at 0.923 ns (FIFO macro 1), as found on run r14, which rebuilt this layout exactly. This record first gave -0.560 ns at line macro 1, which is the figure of the check's own bad case (a macro clock delayed on purpose) read in place of the design's. The current-density and grid reports were not run on r13b.
 
 Run r13b is adopted, and the README, the layout picture and the pending rows carry its figures.

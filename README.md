@@ -14,7 +14,7 @@ The design is **not signed off**. The RTL was frozen at commit 905c282 and chang
 | Setup after placement and clock tree | slack >= 0 | -0.000 ns placed, +0.042 ns after the clock tree | r9 |
 | Hold, slow and fast, every mode, 50 ps uncertainty | slack >= 0 | met at slow, -0.063 ns at fast, -0.025 ns at typical (sign-off) | r13b |
 | Port registers within 0.5 ns of the mean clock arrival | <= 0.5 ns | within the bar in every mode (sign-off) | r13b |
-| Macro clock ahead of its capture flops | >= 0.8 ns after OCV | -0.560 ns at line macro 1 on the final database with sign-off's extraction (`make clock-report`); 1.231 ns after the clock tree | r13b |
+| Macro clock ahead of its capture flops | >= 0.8 ns after OCV | 0.923 ns at FIFO macro 1 on the final database with sign-off's extraction (`make clock-report`); 1.231 ns after the clock tree | r13b, r14 |
 | Register clock skew | at most 1.0 ns, from the port-register bar | 1.485 ns on `clk` at slow, 1.299 ns at fast (`make clock-report`, sign-off's extraction) | r13b |
 | Sustained line rate, peak workload | <= 1,056 cycles a line | 1,056 (`FIGURE line_cycles`) | bench `test=workload` |
 | Rate turnaround | <= 24 cycles | asserted in the RTL in every bench run | bench, all runs |
@@ -41,7 +41,7 @@ The project needs the tools installed on its build machine: `signoff` (the proje
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make place` | Synthesis, floorplan, scan, grid, placement and repair into `build/flow/` |
 | `make ci-flow` | The flow through placement with its checks, the floorplan and scan check, early sign-off and the four-state simulation |
-| `make cts`, `make route`, `make eco`, `make route-report`, `make gds` | Later stages of the flow. `make eco` corrects the clock tree and then repairs slew, load, setup and hold in two rounds, each on the extraction of the routed wires before it, routing again only what changed; `make route-report` reports timing and slew on the repaired layout's extraction, with sign-off's capacitance scale at each corner |
+| `make cts`, `make route`, `make eco`, `make route-report`, `make gds` | Later stages of the flow. `make eco` corrects the clock tree and then repairs slew, load, setup and hold in three rounds, each on the extraction of the routed wires before it, routing again only what changed; `make route-report` reports timing and slew on the repaired layout's extraction, with sign-off's capacitance scale at each corner |
 | `make signoff` | Every stage to GDS, the whole sign-off run into `build/signoff/full/` and the project's own checks |
 | `make checks` | Scan shift through every chain on the final netlist, clock report, current density and the grid report, each first rejecting its bad case |
 | `make four-state` | Icarus run in which no control output is unknown after reset |
