@@ -19,6 +19,21 @@ read_sdc $flow_sdc
 report_stage ${stage}_before
 set before [layout_snapshot]
 
+# Hold endpoints as the extraction times them, before any repair. Repair times a net that it
+# changes on placement estimates: in run r16's second round hold repair counted
+# u_ratio.sample_lg[53] as mended and left its net as it was, and the extraction after the round
+# still read -0.040 ns at fast.
+set hold_short {}
+if {[info exists ::env(ECO_HOLD_LEFTOVERS)]} {
+  foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                        -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+      lappend hold_short [get_full_name [$path_end pin]]
+    }
+  }
+  set hold_short [lsort -unique $hold_short]
+}
+
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock Metal3-$max_route_layer
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -30,30 +45,30 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin 0.0 -repair_tns $eco_repair_tns
 repair_timing -hold -hold_margin $eco_hold_margin
 
-# A delay cell goes in front of each endpoint that hold repair leaves short (RSZ-0064), where
-# setup has room for it
-set leftovers {}
-foreach corner {slow fast} {
-  foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
-                      -endpoint_path_count 1 -slack_max $eco_hold_margin] {
-    lappend leftovers [get_full_name [$path_end pin]]
-  }
-}
+# In the last round, each of those endpoints whose net the repairs left alone gets a delay cell
+# in front of it, where setup has room for it
 set inserted 0
-foreach name [lsort -unique $leftovers] {
+set old_nets [dict get $before nets]
+foreach name $hold_short {
   set pin [get_pins -quiet $name]
-  if {$pin eq "" || [get_property $pin slack_max] < $leftover_setup_room} {
-    puts "hold leftover $name kept: no pin or no setup room"
+  if {$pin eq ""} {
+    puts "hold endpoint $name kept: not a cell pin"
     continue
   }
-  set split [string last / $name]
-  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$split - 1}]]]
-  lassign [[$inst findITerm [string range $name [expr {$split + 1}] end]] getAvgXY] found x y
+  set term [sta::sta_to_db_pin $pin]
+  set net [$term getNet]
+  set pins [lsort [lmap other [$net getITerms] {string cat [[$other getInst] getName]/[[$other getMTerm] getName]}]]
+  if {![dict exists $old_nets [$net getName]] || [dict get $old_nets [$net getName]] ne $pins} continue
+  if {[get_property $pin slack_max] < $leftover_setup_room} {
+    puts "hold endpoint $name kept: no setup room"
+    continue
+  }
+  lassign [$term getAvgXY] found x y
   insert_buffer -buffer_cell $leftover_hold_cell -load_pins $pin -location [list [to_um $x] [to_um $y]] \
     -buffer_name ${stage}_hold_$inserted -net_name ${stage}_hold_net_$inserted
   incr inserted
 }
-puts "hold leftovers: [llength [lsort -unique $leftovers]] endpoints, $inserted delay cells"
+puts "hold endpoints short on the extraction: [llength $hold_short], $inserted delay cells"
 
 set changed [legalize_changes $before]
 report_stage ${stage}_repaired

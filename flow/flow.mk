@@ -73,6 +73,7 @@ $(FLOW_BUILD)/5_5_eco.odb: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_4_eco.spef 
 # a third round on the second one's extraction
 $(FLOW_BUILD)/5_6_eco.odb: export ECO_INPUT = 5_5_eco
 $(FLOW_BUILD)/5_6_eco.odb: export ECO_STAGE = 5_6_eco
+$(FLOW_BUILD)/5_6_eco.odb: private export ECO_HOLD_LEFTOVERS = 1
 $(FLOW_BUILD)/5_6_eco.odb: $(FLOW_BUILD)/5_5_eco.odb $(FLOW_BUILD)/5_5_eco.spef flow/eco.tcl
 	$(call run_openroad,flow/eco.tcl,5_6_eco)
 

@@ -148,7 +148,7 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_repair_tns 100
 set eco_hold_margin 0.05
-# a delay cell of about 0.1 ns at fast and 0.3 ns at slow for the endpoints that hold repair leaves
+# a delay cell of about 0.1 ns at fast and 0.3 ns at slow for hold endpoints that repair leaves short
 set leftover_hold_cell sg13g2_dlygate4sd1_1
 set leftover_setup_room 1.0
 
