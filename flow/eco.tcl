@@ -65,7 +65,7 @@ foreach name $hold_short {
   }
   lassign [$term getAvgXY] found x y
   insert_buffer -buffer_cell $leftover_hold_cell -load_pins $pin -location [list [to_um $x] [to_um $y]] \
-    -buffer_name ${stage}_hold_$inserted -net_name ${stage}_hold_net_$inserted
+    -buffer_name hold_${stage}_$inserted -net_name hold_net_${stage}_$inserted
   incr inserted
 }
 puts "hold endpoints short on the extraction: [llength $hold_short], $inserted delay cells"
