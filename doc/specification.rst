@@ -273,7 +273,7 @@ Run r2 itself was built on the provisional outline before the freeze (core 4022.
 
 The pixel input and the coded output are on the south edge in the neighbours' order, and the AXI port, clocks, resets and test pins on the north edge. Above a south band of about 0.5 mm that holds the pixel pipeline, the macros stand in four columns in pipeline order: offsets (2 x 2), gains, the three line macros and the four FIFO macros. The band statistics sit in the north strip, where the control logic is. Every macro is placed R0 or MY, so that its pins face south onto the band or onto a 60 um channel under the macro above. Routing uses Metal1 to TopMetal1, and TopMetal2 belongs to the chip.
 
-Each supply is fed at five TopMetal1 landing pads, three along the north edge at 1/6, 1/2 and 5/6 of the width and two at mid-height at 1/3 and 2/3. TopMetal1 straps run over the whole height, Metal5 straps cross the macros with via arrays onto their Metal4 supply pins, and Metal1 rails serve the rows. Each pad is 250 x 30 um and covers three TopMetal1 straps of its rail, so that a tap feeds three straps at once. The VSS pad of each tap sits 10 um below the VDD pad, and the other rail's straps stop 4 um short of a pad.
+Each supply is fed at five TopMetal1 landing pads, three along the north edge at 1/6, 1/2 and 5/6 of the width and two at mid-height at 1/3 and 2/3. TopMetal1 straps 12 um wide run over the whole height at a pitch of 120 um a rail, Metal5 straps cross the macros with via arrays onto their Metal4 supply pins, and Metal1 rails serve the rows. The straps were widened from 10 um, with which run r13b's drop on VDD was 1.622% against 1.6%. Each pad is 252 x 30 um and covers three TopMetal1 straps of its rail, so that a tap feeds three straps at once. The VSS pad of each tap sits 10 um below the VDD pad, and the other rail's straps stop 4 um short of a pad.
 
 Flops that serve a single macro (its read captures, and address and write registers that no other macro shares) are held at that macro's pins during global placement, in the channel or band row under it. Partial blockages over the macro field (10% density) and the north strip (20%) keep the rest of the logic in the south band, so that only macro data and the AXI, test and clock nets cross the field.
 

@@ -61,7 +61,7 @@ set rail_width 0.44
 set metal5_width 4.0
 set metal5_pitch 40.0
 set metal5_offset 5.0
-set topmetal1_width 10.0
+set topmetal1_width 12.0
 set topmetal1_pitch 120.0
 # landing pads span three straps of their net; the other net's pad is in the row below
 set pad_straps 3

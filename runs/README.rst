@@ -216,6 +216,46 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 178 router violations; sign-off: 5 shorts, DRC clean (main rules)
      - 1,207,775 (routed)
      - 
+   * - :doc:`r14 <r14_r17_port_constraints>`
+     - 681215d, IIR stage
+     - GDS; r13b rebuilt from synthesis on a new machine with the flow of 1bb3684
+     - -0.686 (flow's extraction)
+     - -5.43
+     - -0.040
+     - 101
+     - 178 router violations
+     - 1,207,775 (routed)
+     - 
+   * - :doc:`r15 <r14_r17_port_constraints>`
+     - 681215d, IIR stage
+     - clock step; TopMetal1 straps 12 um; its repair rounds stopped
+     - -2.294 (routed, before the clock step)
+     - -107.03
+     - -0.840
+     - 107
+     - 
+     - 
+     - 
+   * - :doc:`r16 <r14_r17_port_constraints>`
+     - 681215d, IIR stage
+     - second repair round (constraints read again over the extraction); stopped in the third
+     - -0.624 (flow's extraction)
+     - -6.36
+     - -0.041
+     - 101
+     - 
+     - 
+     - 
+   * - :doc:`r17 <r14_r17_port_constraints>`
+     - 681215d, IIR stage
+     - GDS; r15's clock step, three repair rounds; sign-off stopped on the delay cells' names
+     - -0.371 (flow's extraction)
+     - -3.62
+     - +0.044
+     - 107
+     - 142 router violations
+     - 1,208,279 (routed)
+     - 
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
 
