@@ -256,6 +256,16 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 142 router violations
      - 1,208,279 (routed)
      - 
+   * - :doc:`r17b <r14_r17_port_constraints>`
+     - 681215d, IIR stage
+     - GDS and whole sign-off run with ``--record`` (DRC in a run of its own); r17's third round with valid cell names
+     - -0.371 (sign-off, 28 endpoints)
+     - -3.62 (sign-off)
+     - +0.044 (sign-off)
+     - 107
+     - 142 router violations; sign-off: 20 shorts, DRC clean (main rules)
+     - 1,208,279 (routed)
+     - 
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
 

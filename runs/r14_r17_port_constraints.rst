@@ -108,3 +108,44 @@ Run r17's first round changed 1,222 cells and its completion step routed 1,118 n
 Run r16 did the same on r14's clock step. After its second round the extraction read -0.624 ns (TNS -6.36 ns), hold +0.078 ns at slow and -0.041 ns at fast, and 97 slew and 52 capacitance pins, against r17's -0.460 ns and +0.003 ns at the same point. Its second round was first lost, because its script was replaced while the round was running and the tool read the rest from the new file; run again from the first round's database, it repeated the same repair figures. Run r16 was stopped in its third round, once r17 was chosen.
 
 Run r17's final netlist named the delay cells after the stage (``5_6_eco_hold_net_N``), which is not a Verilog identifier, and sign-off's reading of the netlist stopped on it. The names now start with a letter, and run r17b repeats r17's third round from its second round's database with them.
+
+Sign-off of run r17b
+--------------------
+
+Run r17b's third round gave r17's figures exactly (8 endpoints listed, 7 delay cells, 23 nets completed, -0.371 ns). Sign-off ran on its final database with ``--record``, every check but DRC in one invocation and DRC in another:
+
+::
+
+    SIGNOFF FAIL larch_hdrc (not signed off): 21 passed; failed: mutants, ir; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record; not run: drc
+    PASS  drc          3 of 3 items passed, 1156 s
+
+The two failures are pending rows whose items now pass, and the rows are removed. The static drop is 1.4943% on VDD and 0.973% on VSS. Mutants reach their bar, 26 of 30 caught (86.7% against 85%) with 5 others proved equivalent, where r13b's run had left one survivor undecided. Hold is met in every mode and corner. Setup misses by 0.37081 ns at 28 endpoints, in the ratio divider. One port register is 0.507 ns after the mean arrival in func and mbist (8 registers over in capture), and one clock pin has 151.17 ps of slew at typical. The routing check finds 20 shorts to the supplies, 16 of them on Metal3 in the south band, where r13b had 5 at the line-store column, and LVS one short at one of them. The cause of the Metal3 shorts was not examined.
+
+The project's checks on the same layout: scan shift passes on all eight chains; the clock report fails on ``clk`` register skew (1.258 ns at slow, 1.079 ns at fast, against 1.00 ns) and passes the macro clock lead (0.965 ns) and utilization (54.0%); the current-density check fails on the Metal1 rails only (2.319 mA/um on VDD, 1.399 on VSS, against 0.7), with VDD's Metal5 at 97.0% of its bar; the grid report gives 1.87% on VDD and 1.22% on VSS at 1.25 times peak against 2%; the four-state run passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off
+     - r13b
+     - r17b
+   * - setup, slow (ns)
+     - -0.686 at 38, TNS -5.13
+     - -0.371 at 28, TNS -3.62
+   * - hold, fast / typical (ns)
+     - -0.063 / -0.025
+     - met
+   * - slew / capacitance pins at slow
+     - 93 / 46
+     - 87 / 39
+   * - static drop, VDD (%)
+     - 1.6222
+     - 1.4943
+   * - routing shorts / LVS shorts
+     - 5 / 2
+     - 20 / 1
+   * - mutants
+     - 25 of 30
+     - 26 of 30
+
+Run r17b is adopted. Its layout picture is ``layout.png``.
