@@ -9,78 +9,6 @@ read_extraction 5_route
 report_stage 5_3_clock_before
 set before [layout_snapshot]
 
-# input pins on a net, without the route's antenna diodes
-proc clock_loads {net} {
-  set loads {}
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] ne $::antenna_cell} {
-      lappend loads $term
-    }
-  }
-  return $loads
-}
-
-# loads of one net in groups of at most limit, halved along the longer side of their box
-proc group_loads {loads limit} {
-  if {[llength $loads] <= $limit} {
-    return [list $loads]
-  }
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [group_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [group_loads [lrange $sorted $half end] $limit]]
-}
-
-proc new_clock_buffer {name master input x y} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block ${name}_out]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $output
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $output
-}
-
-# the loads of a clock buffer in groups of at most limit, each behind a new buffer at its centre
-proc split_clock_loads {driver limit} {
-  set net [[$driver findITerm X] getNet]
-  set loads {}
-  foreach term [clock_loads $net] {
-    lassign [[$term getInst] getLocation] x y
-    lappend loads [list $term $x $y]
-  }
-  set index 0
-  foreach group [group_loads $loads $limit] {
-    set x [expr {([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]) / [llength $group]}]
-    set y [expr {([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]]) / [llength $group]}]
-    set output [new_clock_buffer [$driver getName]_split_$index $::clock_split_buffer $net $x $y]
-    foreach load $group {
-      set term [lindex $load 0]
-      $term disconnect
-      $term connect $output
-    }
-    incr index
-  }
-  puts "clock eco: [$driver getName] drives [llength $loads] loads through $index new buffers"
-}
-
-# the buffer or gate that drives a register's clock pin
-proc clock_driver {pin} {
-  set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return [$term getInst]
-    }
-  }
-  return NULL
-}
-
 # Everything below is measured on the extraction before the first edit, because an edited net
 # loses its extracted parasitics until the next extraction.
 
@@ -190,8 +118,8 @@ foreach inst $weak_gates {
   set output [[$inst findITerm GCLK] getNet]
   set loads [clock_loads $output]
   lassign [$inst getLocation] x y
-  set delayed [new_clock_buffer [$inst getName]_delay $clock_gate_delay $output $x $y]
-  set drive [new_clock_buffer [$inst getName]_drive $clock_gate_buffer $delayed [expr {$x + [um 4.0]}] $y]
+  set delayed [new_buffer [$inst getName]_delay $clock_gate_delay $output $x $y CLOCK]
+  set drive [new_buffer [$inst getName]_drive $clock_gate_buffer $delayed [expr {$x + [um 4.0]}] $y CLOCK]
   foreach term $loads {
     $term disconnect
     $term connect $drive
@@ -208,7 +136,7 @@ dict for {name steps} $lifts {
   lassign [$leaf getLocation] x y
   set net [[$leaf findITerm A] getNet]
   for {set step 0} {$step < $steps} {incr step} {
-    set net [new_clock_buffer ${name}_lift_$step $skew_buffer $net [expr {$x - [um 2.0] * ($step + 1)}] $y]
+    set net [new_buffer ${name}_lift_$step $skew_buffer $net [expr {$x - [um 2.0] * ($step + 1)}] $y CLOCK]
   }
   [$leaf findITerm A] disconnect
   [$leaf findITerm A] connect $net

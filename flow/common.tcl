@@ -244,3 +244,128 @@ proc reroute_changes {before changed stage} {
   global_connect
   check_placement
 }
+
+# input pins on a net, without the route's antenna diodes
+proc clock_loads {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] ne $::antenna_cell} {
+      lappend loads $term
+    }
+  }
+  return $loads
+}
+
+# loads of one net in groups of at most limit, halved along the longer side of their box
+proc group_loads {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [group_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [group_loads [lrange $sorted $half end] $limit]]
+}
+
+proc new_buffer {name master input x y type} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType $type
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# the loads of a clock buffer in groups of at most limit, each behind a new buffer at its centre
+proc split_clock_loads {driver limit} {
+  set net [[$driver findITerm X] getNet]
+  set loads {}
+  foreach term [clock_loads $net] {
+    lassign [[$term getInst] getLocation] x y
+    lappend loads [list $term $x $y]
+  }
+  set index 0
+  foreach group [group_loads $loads $limit] {
+    set x [expr {([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]) / [llength $group]}]
+    set y [expr {([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]]) / [llength $group]}]
+    set output [new_buffer [$driver getName]_split_$index $::clock_split_buffer $net $x $y CLOCK]
+    foreach load $group {
+      set term [lindex $load 0]
+      $term disconnect
+      $term connect $output
+    }
+    incr index
+  }
+  puts "clock eco: [$driver getName] drives [llength $loads] loads through $index new buffers"
+}
+
+# the buffer or gate that drives a register's clock pin
+proc clock_driver {pin} {
+  set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return NULL
+}
+
+proc is_flop {inst} {
+  return [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
+}
+
+# the combinational cells that feed the D pins of the given registers
+proc fanin_cone {flops} {
+  set cone [dict create]
+  set front {}
+  foreach flop $flops {
+    foreach term [$flop getITerms] {
+      if {[[$term getMTerm] getName] eq "D"} {
+        lappend front $term
+      }
+    }
+  }
+  while {[llength $front] > 0} {
+    set next {}
+    foreach term $front {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        if {[dict exists $cone $inst] || [is_flop $inst] || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        dict set cone $inst 1
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend next $input
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $cone]
+}
+
+# the next drive strength of a cell's function, or nothing
+proc larger_drive {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> base drive]} {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells */${base}_*] {
+    set name [get_name $cell]
+    if {![regexp {_([0-9]+)$} $name -> other] || $other <= $drive || $name in $::dont_use} continue
+    if {$best eq "" || $other < [lindex $best 1]} {
+      set best [list $name $other]
+    }
+  }
+  return [lindex $best 0]
+}

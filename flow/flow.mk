@@ -77,11 +77,25 @@ $(FLOW_BUILD)/5_6_eco.odb: private export ECO_HOLD_LEFTOVERS = 1
 $(FLOW_BUILD)/5_6_eco.odb: $(FLOW_BUILD)/5_5_eco.odb $(FLOW_BUILD)/5_5_eco.spef flow/eco.tcl
 	$(call run_openroad,flow/eco.tcl,5_6_eco)
 
-$(FLOW_BUILD)/5_6_eco_extracted.rpt: export REPORT_STAGE = 5_6_eco
-$(FLOW_BUILD)/5_6_eco_extracted.rpt: $(FLOW_BUILD)/5_6_eco.spef flow/route_report.tcl
-	$(call run_openroad,flow/route_report.tcl,5_6_eco_extracted)
+# Detours round the landing pads, buffers for the pins still over a limit, copies of slow clock
+# leaves and sizing, on the third round's extraction, with the ratio unit's carry chains drawn
+# together. A second pass mends what the first one's routing leaves.
+$(FLOW_BUILD)/5_7_eco.odb: export ECO_INPUT = 5_6_eco
+$(FLOW_BUILD)/5_7_eco.odb: export ECO_STAGE = 5_7_eco
+$(FLOW_BUILD)/5_7_eco.odb: private export ECO_COMPACT = 1
+$(FLOW_BUILD)/5_7_eco.odb: $(FLOW_BUILD)/5_6_eco.odb $(FLOW_BUILD)/5_6_eco.spef flow/eco_final.tcl
+	$(call run_openroad,flow/eco_final.tcl,5_7_eco)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_6_eco.odb $(FLOW_BUILD)/5_6_eco_extracted.rpt flow/finish.tcl
+$(FLOW_BUILD)/5_8_eco.odb: export ECO_INPUT = 5_7_eco
+$(FLOW_BUILD)/5_8_eco.odb: export ECO_STAGE = 5_8_eco
+$(FLOW_BUILD)/5_8_eco.odb: $(FLOW_BUILD)/5_7_eco.odb $(FLOW_BUILD)/5_7_eco.spef flow/eco_final.tcl
+	$(call run_openroad,flow/eco_final.tcl,5_8_eco)
+
+$(FLOW_BUILD)/5_8_eco_extracted.rpt: export REPORT_STAGE = 5_8_eco
+$(FLOW_BUILD)/5_8_eco_extracted.rpt: $(FLOW_BUILD)/5_8_eco.spef flow/route_report.tcl
+	$(call run_openroad,flow/route_report.tcl,5_8_eco_extracted)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_8_eco.odb $(FLOW_BUILD)/5_8_eco_extracted.rpt flow/finish.tcl
 	$(call run_openroad,flow/finish.tcl,6_final)
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/stream.py
@@ -95,8 +109,8 @@ place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 global-route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_route.odb
-eco: $(FLOW_BUILD)/5_6_eco.odb
-route-report: $(FLOW_BUILD)/5_6_eco_extracted.rpt
+eco: $(FLOW_BUILD)/5_8_eco.odb
+route-report: $(FLOW_BUILD)/5_8_eco_extracted.rpt
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 

@@ -8,9 +8,6 @@ set block [ord::get_db_block]
 # of each macro are held at its output pins during global placement, in the channel or band row
 # under it. Address and write registers are left free: holding them in the channels pulled the
 # offset filter's arithmetic across the field twice in one cycle (run r3).
-proc is_flop {inst} {
-  return [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
-}
 set macro_of [dict create]
 set pin_x [dict create]
 foreach macro [sram_instances] {
@@ -110,37 +107,6 @@ foreach inst $held {
 # the remainder update crossed the field twice and took 1.65 ns. The unit's registers and the
 # combinational cells that feed them, where they lie above the band, are brought back to the mean
 # place of the cells that they connect to, and legalization puts them on rows nearby.
-proc fanin_cone {flops} {
-  set cone [dict create]
-  set front {}
-  foreach flop $flops {
-    foreach term [$flop getITerms] {
-      if {[[$term getMTerm] getName] eq "D"} {
-        lappend front $term
-      }
-    }
-  }
-  while {[llength $front] > 0} {
-    set next {}
-    foreach term $front {
-      set net [$term getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} continue
-        set inst [$driver getInst]
-        if {[dict exists $cone $inst] || [is_flop $inst] || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
-        dict set cone $inst 1
-        foreach input [$inst getITerms] {
-          if {[$input isInputSignal]} {
-            lappend next $input
-          }
-        }
-      }
-    }
-    set front $next
-  }
-  return [dict keys $cone]
-}
 
 set band_top [expr {$core_bottom + $band_height}]
 foreach unit $band_units {

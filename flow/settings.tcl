@@ -161,6 +161,14 @@ set eco_hold_margin 0.05
 set leftover_hold_cell sg13g2_dlygate4sd1_1
 set leftover_setup_room 1.0
 set leftover_slew_cell sg13g2_buf_8
+# repeaters that take a connection round a landing pad over a macro, this far from its edge
+set steer_buffer sg13g2_buf_4
+set steer_clearance 20.0
+# registers whose fan-in the last round draws together, and its sizing: setup slack at slow that
+# a path must reach on the extraction, leaving room for the nets that are routed again
+set compact_registers {u_ratio.lg_high* u_ratio.lg_full* u_ratio.hg_high* u_ratio.hg_full*}
+set size_target 0.25
+set size_steps 3000
 
 # finishing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
