@@ -302,8 +302,8 @@ set index 0
 foreach detour $detours {
   lassign $detour term x ya yb
   set net [$term getNet]
-  set middle [new_buffer steer_${index}_a $steer_buffer $net $x $ya SIGNAL]
-  set output [new_buffer steer_${index}_b $steer_buffer $middle $x $yb SIGNAL]
+  set middle [new_buffer steer_${stage}_${index}_a $steer_buffer $net $x $ya SIGNAL]
+  set output [new_buffer steer_${stage}_${index}_b $steer_buffer $middle $x $yb SIGNAL]
   $term disconnect
   $term connect $output
   puts [format "$stage: detour for %s/%s at x %.1f um, y %.1f to %.1f um" [[$term getInst] getName] \
@@ -315,7 +315,7 @@ foreach term $near_load {
   set driver [net_driver $net]
   lassign [$driver getAvgXY] found xd yd
   lassign [$term getAvgXY] found x y
-  set output [new_buffer load_buffer_$index $leftover_slew_cell $net $x [channel_y $x $y $yd] SIGNAL]
+  set output [new_buffer load_${stage}_$index $leftover_slew_cell $net $x [channel_y $x $y $yd] SIGNAL]
   $term disconnect
   $term connect $output
   incr index
@@ -324,7 +324,7 @@ dict for {name driver} $at_driver {
   set net [$driver getNet]
   set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
   lassign [$driver getAvgXY] found x y
-  set output [new_buffer drive_buffer_$index $leftover_slew_cell $net $x $y SIGNAL]
+  set output [new_buffer drive_${stage}_$index $leftover_slew_cell $net $x $y SIGNAL]
   foreach term $loads {
     $term disconnect
     $term connect $output
@@ -350,7 +350,7 @@ dict for {name leaf} $slow_leaves {
     }
   }
   lassign $far group gx gy
-  set output [new_buffer ${name}_copy [[$leaf getMaster] getName] [[$leaf findITerm A] getNet] $gx $gy CLOCK]
+  set output [new_buffer ${name}_copy_${stage} [[$leaf getMaster] getName] [[$leaf findITerm A] getNet] $gx $gy CLOCK]
   foreach load $group {
     set term [lindex $load 0]
     $term disconnect
