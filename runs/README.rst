@@ -306,6 +306,46 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 88 router violations after the repair rounds; sign-off: 3 shorts, DRC clean (main rules)
      - 1,199,353 (routed)
      - 
+   * - :doc:`r21b <r21_last_round>`
+     - 681215d, IIR stage
+     - last round on r20b's third round, carry chains drawn together, no sizing; stopped after its extraction
+     - -0.188 (route, extracted)
+     - -0.55
+     - +0.038
+     - 
+     - 0 router violations
+     - 
+     - 
+   * - :doc:`r21c <r21_last_round>`
+     - 681215d, IIR stage
+     - last round once, sizing to 0.15 ns; GDS and part of sign-off (timing, clocks, routing, LVS, antennas)
+     - -0.062 (sign-off, 1 endpoint)
+     - -0.06 (sign-off)
+     - +0.038 (sign-off)
+     - 
+     - 0 router violations; sign-off: no short
+     - 
+     - 
+   * - :doc:`r21d <r21_last_round>`
+     - 681215d, IIR stage
+     - GDS and whole sign-off run with ``--record`` (DRC in a run of its own); last round twice, sizing to 0.25 ns (commit 5e3f779)
+     - +0.040 (sign-off)
+     - 0 (sign-off)
+     - +0.037 (sign-off)
+     - 39
+     - 0 router violations; sign-off: no short, DRC clean (main rules), LVS clean
+     - 1,200,490 (routed)
+     - 
+   * - :doc:`r21e <r21_last_round>`
+     - 681215d, IIR stage
+     - GDS, stopped before sign-off; as r21d with pins within 3% of a limit buffered too (withdrawn)
+     - +0.012 (route, extracted)
+     - 0
+     - -0.129
+     - 
+     - 
+     - 
+     - 
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
 
