@@ -346,6 +346,16 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 
      - 
      - 
+   * - :doc:`r21f <r21_last_round>`
+     - 681215d, IIR stage
+     - GDS, stopped before sign-off; r21d's first pass, second pass with pins within 3% of a limit buffered where hold had 0.15 ns (withdrawn)
+     - +0.049 (route, extracted)
+     - 0
+     - -0.165
+     - 
+     - 0 router violations
+     - 
+     - 
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
 

@@ -123,6 +123,13 @@ The one miss is a load 0.2 fF over its limit that the flow's own extraction of t
     5_8_eco_extracted slow: setup wns 0.012 tns 0.00 hold wns -0.029 tns -0.03
     5_8_eco_extracted fast: setup wns 2.497 tns 0.00 hold wns -0.129 tns -0.21
 
-The last round repairs no hold, so the change was withdrawn and run r21d is the layout of record.
+The last round repairs no hold, so the change was withdrawn. Run r21f applied the same search to the second pass alone, on run r21d's first pass, and left a pin near its limit alone where the fast hold slack through it was under 0.15 ns. It buffered 6 macro pins and 7 drivers, and again a driver buffer at a line-store capture flop (``drive_5_8_eco_12`` at ``u_line_store.macro_rdata[33]``) took the hold path into coder lane 2 to -0.165 ns at fast:
+
+::
+
+    5_8_eco_extracted slow: setup wns 0.049 tns 0.00 hold wns -0.076 tns -0.10
+    5_8_eco_extracted fast: setup wns 2.497 tns 0.00 hold wns -0.165 tns -0.33
+
+The hold slack through the flop before the edit did not show the margin that the long wire to the band gave, since the buffer takes most of that wire's delay away. That change was withdrawn too, and run r21d is the layout of record. A buffer near a limit would need a hold repair after it, which the last round does not have.
 
 Not checked: the current file of run r21d was not probed for the rail segments whose current exceeds that of all other elements at one end (see run r20b's record).
