@@ -22,12 +22,13 @@ proc set_wire_parasitics {} {
   source $::platform_dir/setRC.tcl
 }
 
-# a copy of a nominal SPEF whose capacitance unit carries a corner's scale, as sign-off reads it
-proc write_corner_spef {nominal corner scaled} {
+# a copy of a nominal SPEF whose capacitance unit carries a corner's scale, as sign-off reads it,
+# times an optional factor
+proc write_corner_spef {nominal corner scaled {factor 1.0}} {
   set file [open $nominal]
   set text [read $file]
   close $file
-  set scale [dict get $::corner_cap_scale $corner]
+  set scale [expr {[dict get $::corner_cap_scale $corner] * $factor}]
   if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
     error "no nominal capacitance unit in $nominal"
   }

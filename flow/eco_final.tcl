@@ -117,6 +117,34 @@ while {[gets $file line] >= 0} {
 }
 close $file
 set over_limit [lsort -unique $over_limit]
+
+# In the second pass, the drivers of pins within about ECO_ELECTRICAL_MARGIN percent of their
+# limit, found on a copy of the slow extraction with that much more wire capacitance, are sized
+# up a step: sign-off read 300.2 fF against 300 at a flop that the flow's extraction put under its
+# limit (run r21d). A buffer there took hold paths to -0.129 and -0.165 ns (runs r21e and r21f),
+# while a resized driver keeps its wires, so the timer sees its hold exactly.
+set near_drivers [dict create]
+if {[info exists ::env(ECO_ELECTRICAL_MARGIN)]} {
+  set margin_spef $build_dir/${stage}_margin_slow.spef
+  write_corner_spef $build_dir/$input.spef slow $margin_spef [expr {1.0 + $::env(ECO_ELECTRICAL_MARGIN) / 100.0}]
+  read_spef -corner slow $margin_spef
+  report_check_types -max_slew -max_capacitance -violators > $build_dir/${stage}_electrical_margin.rpt
+  read_spef -corner slow $build_dir/${input}_slow.spef
+  file delete $margin_spef
+  set file [open $build_dir/${stage}_electrical_margin.rpt]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver [net_driver $net]
+    if {$driver ne "" && ![[[$driver getInst] getMaster] isBlock]} {
+      dict set near_drivers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  close $file
+}
 puts "$stage: [dict size $violated] nets with router violations, [llength $over_limit] pins over the slew or load limit"
 
 # Connections from a driver to a load that pass under a closed span. Each gets two repeaters on
@@ -232,6 +260,20 @@ for {set pass 0} {$pass < 30} {incr pass} {
   }
 }
 puts "$stage: [llength $cone] cells in the fan-in of [llength $flops] registers drawn together"
+
+set stepped 0
+dict for {name inst} $near_drivers {
+  set smaller [[$inst getMaster] getName]
+  set bigger [larger_drive $smaller]
+  if {$bigger eq ""} continue
+  replace_cell $name $bigger
+  if {[sta::worst_slack -min -corner fast] < $eco_hold_margin && [sta::worst_slack -min -corner fast] < $hold_before} {
+    replace_cell $name $smaller
+  } else {
+    incr stepped
+  }
+}
+puts "$stage: [dict size $near_drivers] drivers of pins near a limit, $stepped sized up"
 
 # Cells on paths that miss the setup target on the extraction are sized up one drive step at a
 # time, the largest stage delay first, and a step that does not gain or that takes hold below

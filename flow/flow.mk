@@ -88,6 +88,7 @@ $(FLOW_BUILD)/5_7_eco.odb: $(FLOW_BUILD)/5_6_eco.odb $(FLOW_BUILD)/5_6_eco.spef 
 
 $(FLOW_BUILD)/5_8_eco.odb: export ECO_INPUT = 5_7_eco
 $(FLOW_BUILD)/5_8_eco.odb: export ECO_STAGE = 5_8_eco
+$(FLOW_BUILD)/5_8_eco.odb: private export ECO_ELECTRICAL_MARGIN = 3
 $(FLOW_BUILD)/5_8_eco.odb: $(FLOW_BUILD)/5_7_eco.odb $(FLOW_BUILD)/5_7_eco.spef flow/eco_final.tcl
 	$(call run_openroad,flow/eco_final.tcl,5_8_eco)
 

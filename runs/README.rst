@@ -356,6 +356,16 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 0 router violations
      - 
      - 
+   * - :doc:`r21g <r21_last_round>`
+     - 681215d, IIR stage
+     - GDS and whole sign-off run with ``--record`` (DRC and electrical in runs of their own); r21d's first pass, second pass sizing up the drivers of pins within 3% of a limit
+     - +0.038 (sign-off)
+     - 0 (sign-off)
+     - +0.034 (sign-off)
+     - 39
+     - 0 router violations; sign-off: routing, DRC (main rules) and LVS clean
+     - 1,200,560 (routed)
+     - 
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
 
