@@ -27,7 +27,7 @@ The design is **not signed off**. The RTL was frozen at commit 905c282 and chang
 | Routing | no violation | 0 after the route stage (r20) and after the last round; sign-off's check passes | r21g |
 | DRC and LVS | clean | DRC clean on the kit's main rules, extra rules left out as at a release (sign-off, 23 minutes); LVS clean | r21g |
 
-Runs are recorded in [runs/](runs/README.rst). Figures marked sign-off come from `signoff run signoff/larch_hdrc.toml --record` on the r21g layout, unless the row names another run, run as separate invocations (DRC on its own, because the kit's deck takes up to an hour at this size, and electrical once more after its pending row was removed), and `runs/signoff.csv` holds them; the rest come from the flow's own reports and the project's checks on the same layout. Run r20 ran from global placement to GDS in one pass of the committed scripts, on the synthesis, floorplan, scan and grid of run r19 from the same scripts. Run r21g took run r20's first two repair rounds, run r20b's third and run r21d's first pass of the last round, which the committed scripts make in the same way, and ran the second pass and the finish from there. Mutants depend on one equivalence proof. The proof of a mutant that changes no output (a coder lane's clock gate held open) sometimes finishes within its CPU limit and sometimes not: with the same RTL and bench, mutants reached their bar in the sign-off of runs r17b and r21d and in one of two runs of `make test` on a clean clone, and fell short (83.3% against 85%) in the other, in the sign-off of runs r20 and r20b, in a run of `.ci/run` on a clean clone of commit 656dae7 with a routing run beside it, and in run r21g's sign-off with a DRC run beside it, where the proof was stopped at its CPU limit with no output. A pending row would fail `make test` whenever the proof finishes, so there is none, and `make test`, CI and a sign-off run can each fail on mutants. The four survivors have no better test yet.
+Runs are recorded in [runs/](runs/README.rst). Figures marked sign-off come from `signoff run signoff/larch_hdrc.toml --record` on the r21g layout, unless the row names another run, run as separate invocations (DRC on its own, because the kit's deck takes up to an hour at this size, and electrical once more after its pending row was removed), and `runs/signoff.csv` holds them; the rest come from the flow's own reports and the project's checks on the same layout. Run r20 ran from global placement to GDS in one pass of the committed scripts, on the synthesis, floorplan, scan and grid of run r19 from the same scripts. Run r21g took run r20's first two repair rounds, run r20b's third and run r21d's first pass of the last round, which the committed scripts make in the same way, and ran the second pass and the finish from there. Mutants depend on one equivalence proof. The proof of a mutant that changes no output (a coder lane's clock gate held open) sometimes finishes within its CPU limit and sometimes not: with the same RTL and bench, mutants reached their bar in the sign-off of runs r17b and r21d, in one of two runs of `make test` on a clean clone and in a run of `.ci/run` on a clean clone of commit 883a5a9 on an otherwise idle machine (23 minutes in all), and fell short (83.3% against 85%) in the other, in the sign-off of runs r20 and r20b, in a run of `.ci/run` on a clean clone of commit 656dae7 with a routing run beside it, and in run r21g's sign-off with a DRC run beside it, where the proof was stopped at its CPU limit with no output. A pending row would fail `make test` whenever the proof finishes, so there is none, and `make test`, CI and a sign-off run can each fail on mutants. The four survivors have no better test yet.
 
 ## Tools
 
