@@ -40,7 +40,7 @@ ci-flow: flow-ci early four-state
 # every level from a clean checkout to GDS, the whole sign-off run and the project's own checks
 signoff: gds
 	verdict=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || verdict=$$?; \
-	$(MAKE) checks four-state && exit $$verdict
+	$(MAKE) -k checks four-state && exit $$verdict
 
 clean:
 	rm -rf build/flow build/signoff

@@ -305,6 +305,8 @@ The pad arrangement and the band straps were chosen on run r17b's routed layout,
 
 On run r20, built with the adopted grid, sign-off's drop at peak is 1.17% on VDD and 1.02% on VSS, and the route stage leaves no router violation (141 with 29-cut stacks, run r18).
 
+Current density is judged at 1.25 times peak power against 70% of each layer's ``DCCURRENTDENSITY`` on sign-off's current file (``make current-density``). On the Metal1 rails that file does not give the rail's current. The IR tool joins the rectangles of each cell's supply pin (the rail itself and the stubs that run down into the cell) through the cell's terminal at 1 milliohm, so that a rail is shorted from a cell's first stub to its last, and the file, which leaves these connections out, shows the current of the row in the short rail pieces between neighbouring cells. In run r21g the worst VDD piece, 0.377 mA at peak from (3236.57, 498.96) to (3239.54, 498.96) um, joins a flop's last stub to the next flop's first, and the two pieces beside it carry 3.6 uA and 0.6 uA. The rails are therefore also solved on their own (``make rail-current``): each rail is a 0.44 um line of Metal1 between its via stacks, every cell's power from sign-off's power run is drawn at its pin, and the current between two stacks adds the cells' share to the current that the tool's voltage difference between the stacks drives along the rail. The same calculation gives the drop inside a span below the line between its stacks, which the grid report adds to sign-off's worst drop.
+
 Flops that serve a single macro (its read captures, and address and write registers that no other macro shares) are held at that macro's pins during global placement, in the channel or band row under it. Partial blockages over the macro field (10% density) and the north strip (20%) keep the rest of the logic in the south band, so that only macro data and the AXI, test and clock nets cross the field. The placer split the ratio unit between the band and the north strip, with the upper halves of the divider's registers and much of its subtract and select logic in the north, so that one wire of the remainder update crossed the field twice (1.65 ns in run r17b). After global placement, each of the unit's registers and each cell in their fan-in that lies above the band (641 cells) is moved to the mean place of the cells that it connects to, inside the band, and legalization puts it on a row nearby.
 
 The macros take ``clk`` from a branch of their own: a buffer at the clock pin, repeaters along the north strip to each macro column, and a repeater in the channel under every macro. The branch is delayed at its root until its lead over the capture flops is within 0.08 ns of 1.2 ns, since every address and write path to a macro loses whatever lead there is. The register tree starts with a trunk of repeaters from the clock pin down to the top of the column beside the gap under the pin, and one wire down that gap to a root buffer at the top of the south band. The registers in the band hang on that root and the registers above the band on a second root on the trunk's first net, where the tree builder balances the two, so that no branch of the band's tree crosses the macro field. The trees are built with sink clusters of at most eight flops, for the library's fanout limit, with the buffers kept off the macros. Leaf buffers that clock their flops more than 0.08 ns ahead of the 90th percentile of register arrivals at the slow corner then get ``sg13g2_buf_2`` repeaters in front of them, round by round, so that the early end of the tree is lifted to the late end. The ``axi_clk`` tree is delayed at its root until its mean arrival meets that of ``clk``.

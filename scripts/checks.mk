@@ -4,9 +4,9 @@ SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
 SIGNOFF_OUT ?= build/signoff/full
 CHECKS_BUILD ?= build/checks
 
-.PHONY: checks scan-shift current-density grid-report
+.PHONY: checks scan-shift current-density rail-current grid-report
 
-checks: scan-shift current-density grid-report clock-report
+checks: scan-shift current-density rail-current grid-report clock-report
 
 # each check first rejects its bad case, then judges the design
 scan-shift:
@@ -28,7 +28,20 @@ current-density:
 	  { cat $(CHECKS_BUILD)/current_density_bad.log; echo "current_density failed on the bad case for another reason"; exit 1; }
 	$(PYTHON) scripts/current_density.py --ir $(SIGNOFF_OUT)/ir --odb $(SIGNOFF_OUT)/layout/final.odb --out $(CHECKS_BUILD)/current_density
 
-# reads the summary that current-density writes
+# Stands in for current-density on the Metal1 rails, whose figures in signoff's current file are those
+# of the IR tool's cell model. Reads the supply shapes that current-density writes, or writes them.
+rail-current:
+	@mkdir -p $(CHECKS_BUILD)
+	@if $(PYTHON) scripts/rail_current.py --ir tests/cases/rail_over_limit/ir --power tests/cases/rail_over_limit/instances.tsv \
+	    --shapes tests/cases/rail_over_limit/shapes.tsv --out $(CHECKS_BUILD)/rail_current_bad > $(CHECKS_BUILD)/rail_current_bad.log 2>&1; then \
+	  echo "rail_current accepted a rail over its limit"; exit 1; \
+	fi
+	@grep "^RAIL-CURRENT FAIL: VDD Metal1" $(CHECKS_BUILD)/rail_current_bad.log || \
+	  { cat $(CHECKS_BUILD)/rail_current_bad.log; echo "rail_current failed on the bad case for another reason"; exit 1; }
+	$(PYTHON) scripts/rail_current.py --ir $(SIGNOFF_OUT)/ir --shapes $(CHECKS_BUILD)/current_density/supply_shapes.tsv \
+	  --odb $(SIGNOFF_OUT)/layout/final.odb --out $(CHECKS_BUILD)/rail_current
+
+# reads the summaries that current-density and rail-current write
 grid-report:
 	@rm -rf $(CHECKS_BUILD)/grid_report_bad
 	@mkdir -p $(CHECKS_BUILD)/grid_report_bad/ir
@@ -42,6 +55,6 @@ grid-report:
 	@grep "^GRID-REPORT FAIL: .* has no column Voltage" $(CHECKS_BUILD)/grid_report_bad.log || \
 	  { cat $(CHECKS_BUILD)/grid_report_bad.log; echo "grid_report failed on the bad case for another reason"; exit 1; }
 	$(PYTHON) scripts/grid_report.py --signoff $(SIGNOFF_OUT) --density $(CHECKS_BUILD)/current_density/current_density.json \
-	  --out $(CHECKS_BUILD)/grid_report.rst
+	  --rails $(CHECKS_BUILD)/rail_current/rail_current.json --out $(CHECKS_BUILD)/grid_report.rst
 
 include scripts/clock_report.mk

@@ -53,6 +53,7 @@ def main():
     parser = argparse.ArgumentParser(description="IR drop and current density per rail at the peak workload")
     parser.add_argument("--signoff", default="build/signoff/full", help="signoff's output folder")
     parser.add_argument("--density", default="build/checks/current_density/current_density.json")
+    parser.add_argument("--rails", help="rail_current.py's summary, for the Metal1 rails solved between their via stacks")
     parser.add_argument("--out", default="build/checks/grid_report.rst")
     arguments = parser.parse_args()
 
@@ -75,8 +76,13 @@ def main():
     if not density.get("nets"):
         fail(f"{arguments.density} holds no rail")
 
+    rails = load_json(arguments.rails, "the rail current summary") if arguments.rails else None
+    if rails is not None and not rails.get("nets"):
+        fail(f"{arguments.rails} holds no rail")
+
     drop_rows = []
     density_rows = []
+    rail_rows = []
     for net, rows in voltages.items():
         item = drops.get(net)
         if item is None:
@@ -95,6 +101,16 @@ def main():
         drop_rows.append([net, f"{supply:.2f}", f"{millivolts:.3g}", f"{share:.3g}", f"{bar:.3g}",
                           f"{POWER_SCALE * share:.3g}", f"{DROP_BUDGET_PCT:.3g}", f"{average:.3g}",
                           f"{found.group(4)} ({found.group(5)})", item["status"]])
+
+        if rails is not None:
+            solved = rails["nets"].get(net)
+            missing = [key for key in ("worst_ma_per_um", "ratio", "drop_mv", "x", "y") if not solved or key not in solved]
+            if missing:
+                fail(f"{arguments.rails} gives {net} no {', '.join(missing)}")
+            rail_rows.append([net, f"{solved['worst_ma_per_um']:.3g} mA/um", f"{rails['limit_ma_per_um']:.3g}",
+                              f"{100 * solved['ratio']:.0f}", f"({solved['x']:.1f}, {solved['y']:.1f})",
+                              f"{solved['drop_mv']:.3g}",
+                              f"{100 * (POWER_SCALE * millivolts + solved['drop_mv']) / 1e3 / supply:.3g}"])
 
         summary = density["nets"].get(net)
         if not summary or not summary.get("layers"):
@@ -123,6 +139,16 @@ def main():
         *table(["Rail", "Layer", "Worst", "Limit", "Use (%)", "On", "Place (um)"], density_rows),
         "",
     ]
+    if rails is not None:
+        lines += [
+            "The IR tool ties the rectangles of each cell's supply pin together at 1 milliohm, so its Metal1 figures "
+            "above are those of the rail gaps between cells. Each rail is also solved as a line between its via stacks, "
+            "with each cell's power drawn at its pin and the tool's voltages at the stacks. The drop column is the worst "
+            f"drop inside a span below its stacks at {POWER_SCALE} times peak, and the last column adds it to the worst drop.",
+            "",
+            *table(["Rail", "Worst", "Limit", "Use (%)", "Place (um)", "Span drop (mV)", "Sum (%)"], rail_rows),
+            "",
+        ]
     out = pathlib.Path(arguments.out)
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text("\n".join(lines))
