@@ -156,7 +156,7 @@ Pixel input
 
 A frame starts when ``pix_fv`` rises. A line is the run of valid cycles between two cycles with ``pix_lv`` low. Its column-group index g counts its valid cycles from 0, so a line of G valid cycles holds 4G pixels. The receiver must keep these rules:
 
-- A line has 1 to 1,024 valid cycles. Valid cycles past the 1,024th of a line are ignored.
+- A line has 1 to 1,024 valid cycles. Valid cycles past the 1,024th of a line are ignored, and the line counts as ending after its 1,024th valid cycle, so the frame-end rule below is judged four cycles after that one.
 - Every line is followed by at least 32 cycles with ``pix_lv`` low, also at a frame end.
 - ``pix_fv`` falls no later than the fourth cycle after the last valid cycle of a frame, and stays low for at least one cycle. A line is taken as the last line of its frame when ``pix_fv`` is low four cycles after its last valid cycle.
 - ``pix_ob`` is constant over a line. Optical-black lines are coded like any other line.

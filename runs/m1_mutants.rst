@@ -41,3 +41,29 @@ A second draw (``--seed 2``) was run once as a probe, before the last bench chan
 - ``axi_irq`` without reset (falls within the allowed lag).
 
 After commit 905c282 (line-above word registered, gate enables from the reset request) the default draw changed with the RTL. It catches 25 of 30 overall, one short of the bar of 26, and 18 of 20 in control logic (runs ``make test`` and r2's sign-off run). The survivors are the four of the table above without a port effect (``hdrc_line_store.sv:97``, ``hdrc_out_fifo.sv:121``, ``hdrc_rate_ctrl.sv:140``, coder lane 0's gate enable) and ``u_rx.line_index`` without its reset. The receiver clears the line index at every frame start and counts lines only within a frame, which a core reset leaves, so no port shows the missing reset. None of the five got a new test, because none changes a port under the interface's rules; the miss stands in ``signoff/pending``.
+
+Proof time
+----------
+
+The default draw still catches 25 of 30 (83.3% against 85%), and the bar is met only when sign-off proves coder lane 0's held-open clock gate (mutant 33) equivalent within its proof's CPU limit of 20 s, which depends on the load of the machine. The four other survivors were read again against the RTL, and none changes a port under traffic that the interface allows, so no bench run can catch them. Sign-off's own proof command for each was run once by hand with a CPU limit of 900 s in place of 20 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Proof with 900 s
+     - Reading of the RTL
+   * - 29, ``hdrc_out_fifo.sv:121``
+     - ``Networks are equivalent.  Time =   577.39 sec``
+     - ``stopped`` is ``bist.hold``, which only a core reset clears, and that reset also clears ``next_pending``
+   * - 30, ``hdrc_rate_ctrl.sv:140``
+     - stopped at the CPU limit, no verdict
+     - the next line whose close reads ``lost_before`` is line 0 of a frame, which restarts either way and reloads the flag
+   * - 31, ``hdrc_rx.sv:52``
+     - ``Networks are UNDECIDED.   Time =   625.66 sec``
+     - no pixel, line end or frame end can come before a frame start, which sets the line index to 0
+   * - 3, ``hdrc_line_store.sv:97``
+     - not equivalent in frame 0, because the prover counts the macros' input pins as outputs
+     - the extra accesses are reads of an idle macro, and the wrapper has captured the selected word one edge before such a read can change ``A_DOUT``
+
+Sign-off's ``patience`` setting was tried as a fix and changes nothing here: with ``patience = 3`` the proof of mutant 33 still ran under ``prlimit --cpu=20`` and did not finish (a run beside a routing run). No pending row stands for mutants, because sign-off fails a row under which nothing fails, and the proof does finish on an idle machine (``.ci/run`` on a clean clone of commit 883a5a9).
