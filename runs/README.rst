@@ -366,7 +366,17 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 0 router violations; sign-off: routing, DRC (main rules) and LVS clean
      - 1,200,560 (routed)
      - 
+   * - :doc:`r22 <r22_rebuild>`
+     - 681215d, IIR stage
+     - synthesis to GDS in one pass of the committed scripts (commit d9e5bba), whole sign-off in one invocation with ``--record``: SIGNOFF PASS
+     - +0.043 (sign-off)
+     - 0 (sign-off)
+     - +0.034 (sign-off)
+     - 39
+     - 0 router violations; sign-off: routing, DRC (main rules) and LVS clean
+     - 1,200,550 (routed)
+     - 
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
 
-Verification runs are recorded in :doc:`m1 <m1_mutants>` (mutants and coverage). The layout picture ``layout.png`` is of the latest routed run.
+Verification runs are recorded in :doc:`m1 <m1_mutants>` (mutants and coverage). The layout picture ``layout.png`` is of run r22.
