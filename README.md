@@ -27,7 +27,7 @@ Sign-off gives **SIGNOFF PASS** on run r22, which `make gds` built in one pass f
 | Routing | no violation | 0 after the route stage and after the last round; sign-off's check passes | r22 |
 | DRC and LVS | clean | DRC clean on the kit's main rules, extra rules left out as at a release, density not checked (sign-off); LVS clean | r22 |
 
-Runs are recorded in [runs/](runs/README.rst). Figures marked sign-off come from `signoff run signoff/larch_hdrc.toml -j 10 --record` on the r22 layout, one invocation of every check, 23 minutes, and `runs/signoff.csv` holds them; the rest come from the flow's own reports and the project's checks on the same layout. Run r22 repeats run r21g's stages from synthesis (r21g had been assembled from the stage databases of runs r20, r20b and r21d), identical to it up to the second pass of the last round, which ends 0.006 ns better. Mutants depend on one equivalence proof. The proof of a mutant that changes no output (a coder lane's clock gate held open) sometimes finishes within its CPU limit of 20 s and sometimes not: mutants reached their bar in the sign-off of runs r17b, r21d and r22, in one of two runs of `make test` on a clean clone and in a run of `.ci/run` on a clean clone of commit 883a5a9 on an otherwise idle machine, and fell short (83.3% against 85%) in the other, in the sign-off of runs r20, r20b and r21g and in two runs beside a routing run. Sign-off's `patience` setting does not lengthen that limit. A pending row would fail `make test` whenever the proof finishes, so there is none, and `make test`, CI and a sign-off run can each fail on mutants. The four survivors change no port under the interface's rules, so no test can catch them (runs/m1_mutants.rst); one of them (mutant 29) is proved equivalent by sign-off's own proof command in 577 s.
+Runs are recorded in [runs/](runs/README.rst). Figures marked sign-off come from `signoff run signoff/larch_hdrc.toml -j 10 --record` on the r22 layout, one invocation of every check, 23 minutes, and `runs/signoff.csv` holds them; the rest come from the flow's own reports and the project's checks on the same layout. Run r22 repeats run r21g's stages from synthesis (r21g had been assembled from the stage databases of runs r20, r20b and r21d), identical to it up to the second pass of the last round, which ends 0.006 ns better. Mutants depend on one equivalence proof. The proof of a mutant that changes no output (a coder lane's clock gate held open) sometimes finishes within its CPU limit of 20 s and sometimes not: mutants reached their bar in the sign-off of runs r17b, r21d and r22, in one of two runs of `make test` on a clean clone and in runs of `.ci/run` with an empty home folder on clean clones of commits 883a5a9 and 10f0758 on an otherwise idle machine (10f0758: 21.5 minutes in all), and fell short (83.3% against 85%) in the other, in the sign-off of runs r20, r20b and r21g and in two runs beside a routing run. Sign-off's `patience` setting does not lengthen that limit. A pending row would fail `make test` whenever the proof finishes, so there is none, and `make test`, CI and a sign-off run can each fail on mutants. The four survivors change no port under the interface's rules, so no test can catch them (runs/m1_mutants.rst); one of them (mutant 29) is proved equivalent by sign-off's own proof command in 577 s.
 
 ## Tools
 
