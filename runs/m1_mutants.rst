@@ -45,7 +45,7 @@ After commit 905c282 (line-above word registered, gate enables from the reset re
 Proof time
 ----------
 
-The default draw still catches 25 of 30 (83.3% against 85%), and the bar is met only when sign-off proves coder lane 0's held-open clock gate (mutant 33) equivalent within its proof's CPU limit of 20 s, which depends on the load of the machine. The four other survivors were read again against the RTL, and none changes a port under traffic that the interface allows, so no bench run can catch them. Sign-off's own proof command for each was run once by hand with a CPU limit of 900 s in place of 20 s:
+The default draw still catches 25 of 30 (83.3% against 85%), and the bar is met only when sign-off proves coder lane 0's held-open clock gate (mutant 33) equivalent within its proof's CPU limit. The four other survivors were read again against the RTL, and none changes a port under traffic that the interface allows, so no bench run can catch them. Sign-off's own proof command for each was run once by hand with a CPU limit of 900 s in place of 20 s:
 
 .. list-table::
    :header-rows: 1
@@ -66,4 +66,27 @@ The default draw still catches 25 of 30 (83.3% against 85%), and the bar is met 
      - not equivalent in frame 0, because the prover counts the macros' input pins as outputs
      - the extra accesses are reads of an idle macro, and the wrapper has captured the selected word one edge before such a read can change ``A_DOUT``
 
-Sign-off's ``patience`` setting was tried as a fix and changes nothing here: with ``patience = 3`` the proof of mutant 33 still ran under ``prlimit --cpu=20`` and did not finish (a run beside a routing run). No pending row stands for mutants, because sign-off fails a row under which nothing fails, and the proof does finish on an idle machine (``.ci/run`` on a clean clone of commit 883a5a9).
+Sign-off's ``patience`` setting was tried as a fix and changes nothing here: with ``patience = 3`` the proof of mutant 33 still ran under ``prlimit --cpu=17``.
+
+Two forms of the proof model
+----------------------------
+
+The load of the machine is not what decides mutant 33. Every run since r17b has read the same RTL (sign-off's ``mutants/rtl20.sv`` and ``mutated.v`` are byte for byte the same in all of them), yet the PDR proof that sign-off runs on its model of the mutant (``proofs/spread33.log``) opens in one of two ways, and only one of them finishes under its 17 s CPU limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - First frame of the proof
+     - Verdict on mutant 33
+   * - r17b, r21d, r22 sign-off; ``make test`` on commit d905a35
+     - ``6 : 0 23 25 24 68 74 223``
+     - ``Property proved.`` in 9.5 to 13.2 s, equivalent
+   * - r20, r20b, r21g sign-off; ``patience = 3`` probe; ``make test`` on commit 430ca7b with the row below, on an idle machine
+     - ``2 : 0 180 55``
+     - cut off at frame 22 to 24, survivor
+   * - CI on commit 430ca7b
+     - not kept
+     - survivor, ``83.333 % (at least 85)``
+
+The form follows from how sign-off writes the model, which changes from run to run on the same inputs, so ``make test``, CI and a full sign-off each reach the bar about half the time. That last run had the machine to itself, which rules out load as the cause. This is a fault of the command and stands in ``signoff/pending`` under ``larch_hdrc:mutants:all`` with a reason that starts with ``tool:``. Sign-off prints a note and fails nothing when a ``tool:`` row's item passes (seen with a probe row on the design check), so the row holds in both cases. No test can take the place of the proof, because mutant 33 changes no output, and no own check stands in.
