@@ -48,7 +48,7 @@ The project needs the tools installed on its build machine: `signoff` (the proje
 | `make four-state` | Icarus run in which no control output is unknown after reset |
 | `make handoff` | Abstract LEF, netlists, SPEF, SDC of each mode and Liberty models of the final layout |
 
-CI runs `.ci/run`, which calls `make model`, `make test` and `make ci-flow`.
+CI runs `.ci/run`, which calls `make model`, `make test` and `make ci-flow`. On a clean clone of commit 9fdf57e with an empty home folder it passed in 21.6 minutes, with mutants open under their pending row because the proof of mutant 33 was cut off in that run.
 
 ## Contents
 
