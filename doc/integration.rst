@@ -76,6 +76,11 @@ The kit's extraction rules have a single process corner, and the SPEF file holds
 
 Each timing model is made with only its own corner's libraries loaded, because with several corners loaded the tool gives the fast model the clock-to-output delays of the slow corner. The models are made from the functional constraints without the budgets' driving cell, to avoid counting the chip's driver twice in the setup and hold times. The tool sets port delays, loads and OCV derates aside while it builds a model, and the chip level applies its own. Every model carries the minimum and maximum insertion delay of each clock port (``min_clock_tree_path`` and ``max_clock_tree_path``), against which the chip-level tree is balanced. Scan shift, scan capture and memory test have no model and are timed flat with the netlist, the SPEF and the SDC of the mode.
 
+Fill and density
+----------------
+
+The GDS carries no fill on any layer. The kit's density rules, run on the final layout as delivered, find every metal layer and Activ below their global minimum (Activ 31.5% against 35%, Metal1 to Metal5 between 18.7% and 25.0% against 35%, TopMetal1 22.7% against 25%) and no layer above a maximum. The chip's fill step must cover the block.
+
 Software
 --------
 

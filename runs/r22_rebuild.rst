@@ -90,4 +90,51 @@ Sign-off ran on it as one invocation of every check (``signoff run signoff/larch
 
 The project's checks on r22 (``make -k checks four-state``) give r21g's figures again: scan shift passes on all eight chains, the clock report gives 0.993 ns of ``clk`` skew, 0.179 ns on ``axi_clk`` and a 0.882 ns macro lead, rail current and the grid report pass, four-state passes, and current-density fails on the Metal1 rails in sign-off's current file as above. Every check first rejected its bad case.
 
-Not done: the kit's extra DRC rules and density rules were not run. The kit's fill script was tried on r21g's GDS as a probe and was stopped by the machine at 42 GB of memory after 13 minutes in its Activ and GatPoly step, so the GDS has no metal fill.
+Density without fill
+--------------------
+
+The kit's density rules were run afterwards on r22's GDS as it stands, with no fill (``run_drc.py --density_only``, 35 minutes, single-threaded in the local-density windows). Every metal layer is below its global minimum, as a layout without fill must be, and so is Activ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Global density
+     - Bar
+     - Local windows below minimum
+   * - Activ
+     - 31.52%
+     - 35 to 55%
+     - 
+   * - GatPoly
+     - 23.57%
+     - at least 15%
+     - 
+   * - Metal1
+     - 24.97%
+     - 35 to 60%
+     - 23
+   * - Metal2
+     - 19.46%
+     - 35 to 60%
+     - 31
+   * - Metal3
+     - 22.50%
+     - 35 to 60%
+     - 29
+   * - Metal4
+     - 21.82%
+     - 35 to 60%
+     - 31
+   * - Metal5
+     - 18.65%
+     - 35 to 60%
+     - 49
+   * - TopMetal1
+     - 22.73%
+     - 25 to 70%
+     - 
+
+The tool's summary line reads ``Violated rules are : {'AFil.g', 'TM1.c', 'M4.j', 'M4Fil.h', 'M5Fil.h', 'M3.j', 'M3Fil.h', 'M5.j', 'M1Fil.h', 'M2Fil.h', 'M1.j', 'M2.j', 'TM2.c'}``. TopMetal2 (``TM2.c``, 0%) belongs to the chip. No maximum is exceeded, so fill at the chip level can reach every bar.
+
+Not done: the kit's extra DRC rules were not run. The kit's fill script was tried on r21g's GDS as a probe and was stopped by the machine at 42 GB of memory after 13 minutes in its Activ and GatPoly step, so the GDS has no metal fill.

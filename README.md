@@ -4,7 +4,7 @@ Larch-HDRC is the dual-gain HDR fusion and raw compression block of a cinema cam
 
 ![Routed design, run r22: the pipeline in the south band, Metal5 in red, TopMetal1 in blue](runs/layout.png)
 
-Sign-off gives **SIGNOFF PASS** on run r22, which `make gds` built in one pass from synthesis to GDS with the committed scripts (commit d9e5bba), and the whole sign-off ran on it in one invocation with `--record`. Two items stay open in `signoff/pending`, each with a reason that starts with `tool:`. Sign-off's static drop analysis models each cell's supply pin so that the Metal1 rail under the cell is shorted, so the project's current-density check, which reads that analysis' current file, fails on the Metal1 rails. The rails solved on their own between their via stacks (`make rail-current`) stand in and reach 55% of the bar on VDD. The RTL was frozen at commit 905c282 and changed once since, at commit 681215d, which gives the offset IIR update a pipeline stage of its own (see the specification, section RTL freeze). The layout comes from the route, a clock step on the routed tree's extraction, three repair rounds for slew, load, setup and hold on the extraction of the wires before each, and a last round, run twice, that times on the extraction alone (carry chains of the ratio unit drawn together, cells sized, connections taken round the landing pads, buffers for pins over a limit, drivers of pins near a limit sized up, slow clock leaves copied). In run r22's sign-off every check passes: setup (+0.043 ns) and hold (+0.034 ns) in every mode and corner, slew and load, clocks, routing, DRC on the kit's main rules (its extra rules are left out, as at a release, and density is not checked), LVS, antennas, the static drop, coverage and mutants. The mutants bar is met only when sign-off proves one mutant equivalent, which it did in this run, and sign-off writes that proof's model in one of two forms from run to run on the same RTL, of which only one is proved within its CPU limit, so the mutants check passes in about half of all runs (see below). Of the project's own checks, scan shift, four-state, the clock report, rail current and the grid report pass.
+Sign-off gives **SIGNOFF PASS** on run r22, which `make gds` built in one pass from synthesis to GDS with the committed scripts (commit d9e5bba), and the whole sign-off ran on it in one invocation with `--record`. Two items stay open in `signoff/pending`, each with a reason that starts with `tool:`. Sign-off's static drop analysis models each cell's supply pin so that the Metal1 rail under the cell is shorted, so the project's current-density check, which reads that analysis' current file, fails on the Metal1 rails. The rails solved on their own between their via stacks (`make rail-current`) stand in and reach 55% of the bar on VDD. The RTL was frozen at commit 905c282 and changed once since, at commit 681215d, which gives the offset IIR update a pipeline stage of its own (see the specification, section RTL freeze). The layout comes from the route, a clock step on the routed tree's extraction, three repair rounds for slew, load, setup and hold on the extraction of the wires before each, and a last round, run twice, that times on the extraction alone (carry chains of the ratio unit drawn together, cells sized, connections taken round the landing pads, buffers for pins over a limit, drivers of pins near a limit sized up, slow clock leaves copied). In run r22's sign-off every check passes: setup (+0.043 ns) and hold (+0.034 ns) in every mode and corner, slew and load, clocks, routing, DRC on the kit's main rules (its extra rules are left out, as at a release; the GDS has no fill, and the kit's density rules, run apart, find every metal layer and Activ below its minimum density, which the integration notes hand to the chip's fill step), LVS, antennas, the static drop, coverage and mutants. The mutants bar is met only when sign-off proves one mutant equivalent, which it did in this run, and sign-off writes that proof's model in one of two forms from run to run on the same RTL, of which only one is proved within its CPU limit, so the mutants check passes in about half of all runs (see below). Of the project's own checks, scan shift, four-state, the clock report, rail current and the grid report pass.
 
 ## Targets
 
@@ -25,7 +25,7 @@ Sign-off gives **SIGNOFF PASS** on run r22, which `make gds` built in one pass f
 | Current density at 1.25 x peak | <= 70% of the LEF limit | Metal2 to TopMetal1 and every via pass, VDD Metal5 at 76% of its bar (`make current-density`). Metal1 rails 0.382 mA/um on VDD and 0.324 on VSS against 0.7, each rail solved between its via stacks (`make rail-current`, standing in because sign-off's current file shorts the rail under each cell; that file gives 1.072 and 1.032, a pending row with a 'tool:' reason) | r22 |
 | Slew, load and fanout | within the Liberty limits at every corner | met at every corner (sign-off) | r22 |
 | Routing | no violation | 0 after the route stage and after the last round; sign-off's check passes | r22 |
-| DRC and LVS | clean | DRC clean on the kit's main rules, extra rules left out as at a release, density not checked (sign-off); LVS clean | r22 |
+| DRC and LVS | clean | DRC clean on the kit's main rules, extra rules left out as at a release (sign-off); no fill, so the kit's density rules, run apart, find every metal layer and Activ below its minimum (runs/r22_rebuild.rst); LVS clean | r22 |
 
 Runs are recorded in [runs/](runs/README.rst). Figures marked sign-off come from `signoff run signoff/larch_hdrc.toml -j 10 --record` on the r22 layout, one invocation of every check, 23 minutes, and `runs/signoff.csv` holds them; the rest come from the flow's own reports and the project's checks on the same layout. Run r22 repeats run r21g's stages from synthesis (r21g had been assembled from the stage databases of runs r20, r20b and r21d), identical to it up to the second pass of the last round, which ends 0.006 ns better. Mutants depend on one equivalence proof. A mutant that changes no output (coder lane 0's clock gate held open) is proved equivalent within the proof's CPU limit of 17 s only when sign-off writes its model in the form that the proof finishes in 9 to 13 s, as in the sign-off of runs r17b, r21d and r22 and in `make test` on commit d905a35. In runs r20, r20b and r21g, in CI on commit 430ca7b and in `make test` on an idle machine after it, the model came out in the other form, the proof was cut off and the bar read 83.3% against 85%. The RTL and the benches were the same in all of these runs, and the machine's load does not decide it, so this is a fault of the command. It stands in `signoff/pending` under `larch_hdrc:mutants:all` with a `tool:` reason, so that `make test` and CI end in SIGNOFF OPEN when the proof is cut off; when it finishes, sign-off passes the check and notes the row. Sign-off's `patience` setting does not lengthen that limit. The four survivors change no port under the interface's rules, so no test can catch them (runs/m1_mutants.rst); one of them (mutant 29) is proved equivalent by sign-off's own proof command in 577 s. No own check stands in for the proof.
 
