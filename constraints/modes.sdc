@@ -8,8 +8,8 @@ switch $mode {
     set_case_analysis 0 [get_ports mbist_en]
   }
   shift {
-    # scan shift: every scan flop takes its scan input
-    set_case_analysis 1 [get_ports scan_en]
+    # scan_en is left free here, because the tester changes it between shift pulses: both inputs
+    # of every scan flop and the scan-enable network to every SE and SCE pin are timed at the shift clock
     # scan shift: the tester drives the resets directly past the synchronizers
     set_case_analysis 1 [get_ports test_mode]
     # scan shift: memory test is off

@@ -78,3 +78,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_line_cycles"
 max = 1056
+
+# outline fixed at RTL freeze: 53% utilization at about 2:1, die 4087.68 x 2056.32 um
+[[goal]]
+figure = "die_area_um2"
+max = 8405600
