@@ -13,12 +13,12 @@ source constraints/coded.sdc
 source constraints/axi.sdc
 source constraints/test.sdc
 
-# test_mode and mbist_en are static, set before the clocks start, and every mode holds them by case
-# analysis. Left free here after the tree together with scan_en, they gave repair about 4,000
-# scan-enable and reset pins to chase at 100 MHz (run r6). The placement keeps its constraints as
-# they were, so that it stays run r5's.
+# test_mode is static, set before the clocks start, and every mode holds it by case analysis. Left
+# free here after the tree together with scan_en, it gave repair about 4,000 scan-enable and reset
+# pins to chase at 100 MHz (run r6). The placement keeps its constraints as they were, so that it
+# stays run r5's.
 if {[info exists ::clock_tree_built]} {
-  set_false_path -from [get_ports {test_mode mbist_en}]
+  set_false_path -from [get_ports test_mode]
 
   # The tester changes scan_en only between shift pulses, one shift period (four core periods)
   # ahead of the next edge, and sign-off's shift mode times these paths at 40 ns with no exception.
