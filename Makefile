@@ -37,10 +37,11 @@ picture:
 # CI: the flow through placement with its checks, the floorplan and scan check, and early sign-off
 ci-flow: flow-ci early four-state
 
-# every level from a clean checkout to GDS, the whole sign-off run and the project's own checks
-signoff: gds
+# every level from a clean checkout to GDS and the hand-off views, the whole sign-off run and the
+# project's own checks
+signoff: gds handoff
 	verdict=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || verdict=$$?; \
-	$(MAKE) -k checks four-state && exit $$verdict
+	$(MAKE) -k checks four-state scan-enable-report && exit $$verdict
 
 clean:
 	rm -rf build/flow build/signoff

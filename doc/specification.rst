@@ -50,6 +50,8 @@ Clocks, resets and modes
      - 0
      - 1
 
+The table gives the value that each test input holds while the mode runs. ``test_mode`` is static: it is set before the clocks start and held while they run, so every mode holds it by case analysis. ``scan_en`` changes only between shift pulses. It falls after the last shift pulse, at least one shift period ahead of the capture pulses, and rises after them, so the ``shift`` mode leaves it free and times its network to the scan-enable pin (``SCE``) of every scan flop and clock gate at the 40 ns shift clock, with a 10 ns input budget, and the other modes hold it at 0. ``mbist_en`` enters one register in the BIST sequencer and may rise while the pipeline runs, so the ``func`` mode times it as a ``clk`` input with the 5 ns budget of the test pins, and the ``mbist`` mode holds it at 1.
+
 Each reset port enters a two-flop synchronizer in its own domain (``hdrc_reset_sync``), whose output is the domain's reset request. The request blocks the crossings into and out of the domain at once, and the domain's own reset is asserted from a flop two cycles later, so neither domain ever sees an untimed change from the other. This is why both clocks must run during a reset. The interface description, section Resets, gives what each reset does at the ports. In test mode each synchronizer is bypassed and the flops take the port directly, so the tester controls reset.
 
 Pipeline
@@ -241,7 +243,55 @@ Every flop is a scan flop. There are eight chains: ``scan_in[0]`` to ``scan_in[6
 Size
 ----
 
-The plan estimated about 31,000 logic cells. The first synthesis of the complete RTL gave 57,000 logic cells (buffers and ties aside) with 14-bit coefficients and 54,378 with 10-bit ones, so ``COEF_WIDTH`` is 10, the nearest that its accepted range allows. The fusion lanes take about half of the logic, with three multipliers each. The specification's planned size for sign-off is 62,000 cells, which the netlist meets within its bound of 1.5 times.
+The planned size is 54,672 logic cells at ``COEF_WIDTH`` 10, as sign-off counts them (``logic_cells``: every standard cell except buffers, delay cells and ties, scan flops included) on the netlist of runs r22 and r23b. The plan's estimate of about 31,000 is not reached at any coefficient width in the accepted range, because the width moves the count by only about 650 cells a bit (57,000 at 14 bits), so ``COEF_WIDTH`` is 10, the nearest to the estimate. The locked planned size is 62,000 cells, and the netlist stays within it.
+
+The share of each unit comes from the flow's synthesis with the hierarchy kept (``make synth-units``), which counts 59,079 logic cells and 8,584 flops, more than the flat netlist because flat synthesis merges equal registers and constants across units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Logic cells
+     - Flops
+     - Share
+   * - ``hdrc_fusion_lane`` x 4
+     - 24,428
+     - 2,504
+     - 41.3%
+   * - ``hdrc_packer``
+     - 7,523
+     - 825
+     - 12.7%
+   * - ``hdrc_coder_lane`` x 4
+     - 6,956
+     - 984
+     - 11.8%
+   * - ``hdrc_black``
+     - 4,499
+     - 995
+     - 7.6%
+   * - ``hdrc_out_fifo``
+     - 4,273
+     - 854
+     - 7.2%
+   * - ``hdrc_ratio``
+     - 3,635
+     - 648
+     - 6.2%
+   * - ``hdrc_rate_ctrl``
+     - 2,396
+     - 266
+     - 4.1%
+   * - ``hdrc_regs``
+     - 1,928
+     - 512
+     - 3.3%
+   * - ``hdrc_line_store``, ``hdrc_gain``, ``hdrc_axi_slave``, ``hdrc_rx``, ``hdrc_mbist`` and the reset synchronizers
+     - 3,441
+     - 996
+     - 5.8%
+
+Each fusion lane holds four multipliers (the column gain of each sample, the low-gain scaling by the ratio and the blend) and the log encoder, and the packer merges four variable-length codes a cycle into 128-bit words through wide shifters. The kit's library has no full-adder, half-adder or three-input XOR cell, so every adder bit takes several cells. Every unit carries a function that this specification gives, so the size is neither cut by dropping function nor padded towards the estimate.
 
 RTL freeze
 ----------

@@ -103,6 +103,28 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/stream.py
 	klayout -zz -r flow/stream.py -rd def_file=$(FLOW_BUILD)/6_final.def -rd out_file=$@ \
 	  > $(FLOW_BUILD)/6_stream.log 2>&1 || { tail -n 40 $(FLOW_BUILD)/6_stream.log; exit 1; }
 
+# the scan-enable network in the shift mode, on sign-off's extraction of the final layout, one
+# corner a session
+SCAN_ENABLE_DB ?= $(FLOW_BUILD)/6_final.odb
+.PHONY: scan-enable-report
+scan-enable-report:
+	@mkdir -p $(CHECKS_BUILD)
+	@for corner in slow fast; do \
+	  spef=$$(ls $(SIGNOFF_OUT)/parasitics/$${corner}_*.spef 2>/dev/null | head -n 1); \
+	  test -n "$$spef" || { echo "no $$corner extraction in $(SIGNOFF_OUT)/parasitics"; exit 1; }; \
+	  CORNER=$$corner REPORT_DB=$(SCAN_ENABLE_DB) REPORT_SPEF=$$spef REPORT_OUT=$(CHECKS_BUILD)/scan_enable_$$corner.rpt \
+	    $(OPENROAD) -no_init -exit flow/scan_enable_report.tcl > $(CHECKS_BUILD)/scan_enable_$$corner.log 2>&1 || \
+	    { tail -n 20 $(CHECKS_BUILD)/scan_enable_$$corner.log; exit 1; }; \
+	  grep "^SCAN-ENABLE" $(CHECKS_BUILD)/scan_enable_$$corner.log; \
+	done
+
+# logic cells of each unit, from the flow's synthesis with the hierarchy kept
+.PHONY: synth-units
+synth-units: $(RTL_FILES) flow/synth_units.tcl flow/settings.tcl scripts/unit_cells.py
+	@mkdir -p $(FLOW_BUILD)
+	$(YOSYS) -c flow/synth_units.tcl > $(FLOW_BUILD)/synth_units.log 2>&1 || { tail -n 40 $(FLOW_BUILD)/synth_units.log; exit 1; }
+	python3 scripts/unit_cells.py $(FLOW_BUILD)/units_stat.txt
+
 .PHONY: synth floorplan place cts global-route route eco route-report finish gds flow-ci check-floorplan
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_3_pdn.odb
