@@ -20,10 +20,12 @@ source constraints/test.sdc
 if {[info exists ::clock_tree_built]} {
   set_false_path -from [get_ports test_mode]
 
-  # The tester changes scan_en only between shift pulses, one shift period (four core periods)
-  # ahead of the next edge, and sign-off's shift mode times these paths at 40 ns with no exception.
-  # The flow times the functional clocks only, so it gives these paths four periods of the
-  # capturing clock for setup and keeps their hold check at the launch edge.
-  set_multicycle_path 4 -setup -from [get_ports scan_en]
-  set_multicycle_path 3 -hold -from [get_ports scan_en]
+  # The tester changes scan_en only between shift pulses, one shift period (40 ns) ahead of the
+  # next edge, and sign-off's shift mode times these paths at that period with no exception. The
+  # flow times the functional clocks only, so it gives these paths the shift period for setup,
+  # four clk or two axi_clk periods, and keeps their hold check at the launch edge.
+  set_multicycle_path 4 -setup -end -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path 3 -hold -end -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path 2 -setup -end -from [get_ports scan_en] -to [get_clocks axi_clk]
+  set_multicycle_path 1 -hold -end -from [get_ports scan_en] -to [get_clocks axi_clk]
 }
