@@ -57,8 +57,17 @@ foreach pin $clk_pins {
 # bring their port registers too early get repeaters in front of them, as many as the gap takes.
 # Reset pins count: in capture mode the test-mode bypass takes rst_n straight to 3,821 registers,
 # and 115 of them were over the bar in run r12b.
+# scan_en is left out. Its registers and clock gates are held to the shift mode's bar of 1.2 ns,
+# wider than the whole tree's spread, and a clock gate sees the clock ahead of its registers: in
+# run r23b lifting the fusion and offset-filter gates to the mean delayed their trees by 3 ns.
 set port_registers [dict create]
-foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 \
+set port_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ne "scan_en"} {
+    lappend port_inputs $port
+  }
+}
+foreach path_end [find_timing_paths -from $port_inputs -path_delay max -group_path_count 100000 \
                     -endpoint_path_count 1 -unique_paths_to_endpoint] {
   set pin [[$path_end path] pin]
   if {[get_property $pin lib_pin_name] ni $port_pins} continue
