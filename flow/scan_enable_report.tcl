@@ -52,19 +52,20 @@ if {[llength $loads] == 0} {
   error "scan_en reaches no load"
 }
 
-# insertion delay from the pin, slew and slack at every load
-set source [get_ports scan_en]
-# the insertion delay counts from the input delay, so it holds the chip's driver as the budgets do
-set source_arrival ""
-foreach point [get_property [lindex [find_timing_paths -from $source -path_delay max] 0] points] {
-  if {[get_full_name [get_property $point pin]] eq "scan_en"} {
-    set source_arrival [get_property $point arrival]
-    break
+# Insertion delay, slew and slack at every load. The insertion delay counts from the input delay,
+# so it holds the chip's driver as the budgets do.
+proc source_arrival {source delay} {
+  foreach point [get_property [lindex [find_timing_paths -from $source -path_delay $delay] 0] points] {
+    if {[get_full_name [get_property $point pin]] eq "scan_en"} {
+      return [get_property $point arrival]
+    }
   }
+  error "no $delay path from scan_en"
 }
-if {$source_arrival eq ""} {
-  error "no path from scan_en"
-}
+set source [get_ports scan_en]
+set source_late [source_arrival $source max]
+set source_early [source_arrival $source min]
+
 set pin_kinds [dict create]
 set worst_setup {}
 set worst_hold {}
@@ -115,8 +116,8 @@ foreach inst $repeaters {
 
 set kinds [join [lmap {kind count} $pin_kinds {format "%d %s" $count $kind}] ", "]
 puts [format "SCAN-ENABLE %s: %d loads (%s) behind %d repeaters in %d levels" $corner [llength $loads] $kinds [llength $repeaters] $depth]
-puts [format "SCAN-ENABLE %s: insertion delay %.3f to %.3f ns after the input delay (latest %s)" $corner \
-  [expr {[lindex $early 0] - $source_arrival}] [expr {[lindex $late 0] - $source_arrival}] [lindex $late 1]]
+puts [format "SCAN-ENABLE %s: insertion delay %.3f ns earliest, %.3f ns latest after the input delay (latest at %s)" $corner \
+  [expr {[lindex $early 0] - $source_early}] [expr {[lindex $late 0] - $source_late}] [lindex $late 1]]
 puts [format "SCAN-ENABLE %s: worst slew %.3f ns at %s" $corner {*}$worst_slew]
 puts [format "SCAN-ENABLE %s: setup wns %.3f ns at %s" $corner {*}$worst_setup]
 puts [format "SCAN-ENABLE %s: hold wns %.3f ns at %s, %d loads below zero" $corner {*}$worst_hold $hold_misses]

@@ -3,6 +3,8 @@ SCAN_DB ?= $(FLOW_BUILD)/6_final.odb
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
 SIGNOFF_OUT ?= build/signoff/full
 CHECKS_BUILD ?= build/checks
+# the run that the grid report names
+GRID_RUN ?= the final layout in $(FLOW_BUILD)
 
 .PHONY: checks scan-shift current-density rail-current grid-report
 
@@ -55,6 +57,7 @@ grid-report:
 	@grep "^GRID-REPORT FAIL: .* has no column Voltage" $(CHECKS_BUILD)/grid_report_bad.log || \
 	  { cat $(CHECKS_BUILD)/grid_report_bad.log; echo "grid_report failed on the bad case for another reason"; exit 1; }
 	$(PYTHON) scripts/grid_report.py --signoff $(SIGNOFF_OUT) --density $(CHECKS_BUILD)/current_density/current_density.json \
-	  --rails $(CHECKS_BUILD)/rail_current/rail_current.json --out $(CHECKS_BUILD)/grid_report.rst
+	  --rails $(CHECKS_BUILD)/rail_current/rail_current.json --config $(SIGNOFF_CONFIG) --run "$(GRID_RUN)" \
+	  --out $(CHECKS_BUILD)/grid_report.rst
 
 include scripts/clock_report.mk

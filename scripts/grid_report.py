@@ -3,12 +3,18 @@ import argparse
 import csv
 import json
 import pathlib
+import math
 import re
 import sys
+import tomllib
 
 POWER_SCALE = 1.25
 DROP_BUDGET_PCT = 2.0
 VOLTAGE_COLUMNS = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
+CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
+                  "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
+# the pads' currents must add up to the rail's current within this share
+PAD_BALANCE = 0.02
 
 
 def fail(text):
@@ -41,6 +47,40 @@ def read_voltages(path):
     return rows
 
 
+def pad_currents(path, sources):
+    """Current into the grid at each feed point: the sum over the elements at its node, the node
+    of the feed point's layer nearest to it, where every current flows away from the source."""
+    nodes = {}
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream)
+        header = next(reader, None)
+        if header != CURRENT_HEADER:
+            fail(f"{path}: the header is {header}, not {CURRENT_HEADER}")
+        for number, row in enumerate(reader, 2):
+            try:
+                if len(row) != 7:
+                    raise ValueError
+                first = (row[0], float(row[1]), float(row[2]))
+                second = (row[3], float(row[4]), float(row[5]))
+                current = abs(float(row[6]))
+                if not math.isfinite(current):
+                    raise ValueError
+            except ValueError:
+                fail(f"{path}:{number}: unread line: {','.join(row)}")
+            for node in (first, second):
+                nodes[node] = nodes.get(node, 0.0) + current
+    if not nodes:
+        fail(f"{path} holds no element")
+    found = []
+    for layer, x, y in sources:
+        near = [node for node in nodes if node[0] == layer]
+        if not near:
+            fail(f"{path} has no node on {layer}")
+        node = min(near, key=lambda node: math.hypot(node[1] - x, node[2] - y))
+        found.append(((x, y), node, nodes[node]))
+    return found
+
+
 def table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = "  ".join("=" * width for width in widths)
@@ -54,6 +94,8 @@ def main():
     parser.add_argument("--signoff", default="build/signoff/full", help="signoff's output folder")
     parser.add_argument("--density", default="build/checks/current_density/current_density.json")
     parser.add_argument("--rails", help="rail_current.py's summary, for the Metal1 rails solved between their via stacks")
+    parser.add_argument("--config", default="signoff/larch_hdrc.toml", help="sign-off configuration, for the feed points")
+    parser.add_argument("--run", default="an unnamed run", help="the run that the figures come from")
     parser.add_argument("--out", default="build/checks/grid_report.rst")
     arguments = parser.parse_args()
 
@@ -80,7 +122,14 @@ def main():
     if rails is not None and not rails.get("nets"):
         fail(f"{arguments.rails} holds no rail")
 
+    try:
+        sources = tomllib.loads(pathlib.Path(arguments.config).read_text())["power"]["sources"]
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"cannot read the feed points of {arguments.config}: {error}")
+
     drop_rows = []
+    current_rows = []
+    pad_rows = []
     density_rows = []
     rail_rows = []
     for net, rows in voltages.items():
@@ -99,8 +148,21 @@ def main():
         levels = [voltage if ground else supply - voltage for _, _, _, voltage in rows]
         average = 1e3 * sum(levels) / len(levels)
         drop_rows.append([net, f"{supply:.2f}", f"{millivolts:.3g}", f"{share:.3g}", f"{bar:.3g}",
-                          f"{POWER_SCALE * share:.3g}", f"{DROP_BUDGET_PCT:.3g}", f"{average:.3g}",
-                          f"{found.group(4)} ({found.group(5)})", item["status"]])
+                          f"{POWER_SCALE * millivolts:.3g}", f"{POWER_SCALE * share:.3g}", f"{DROP_BUDGET_PCT:.3g}",
+                          f"{average:.3g}", f"{found.group(4)} ({found.group(5)})", item["status"]])
+
+        # the rail carries the block's whole current, which enters at its feed points
+        if net not in sources:
+            fail(f"{arguments.config} gives {net} no feed points")
+        drawn = figures["power_mw"] / supply
+        pads = pad_currents(folder / "ir" / f"{net}.current.csv", sources[net])
+        fed = 1e3 * sum(current for _, _, current in pads)
+        if abs(fed - drawn) > PAD_BALANCE * drawn:
+            fail(f"the feed points of {net} carry {fed:.1f} mA, the rail draws {drawn:.1f} mA")
+        current_rows.append([net, f"{drawn:.1f}", f"{POWER_SCALE * drawn:.1f}", f"{fed:.1f}"])
+        for index, ((x, y), node, current) in enumerate(pads, 1):
+            pad_rows.append([net, str(index), f"({x:.1f}, {y:.1f})", f"{1e3 * current:.1f}",
+                             f"{1e3 * POWER_SCALE * current:.1f}", f"{100e3 * current / fed:.0f}"])
 
         if rails is not None:
             solved = rails["nets"].get(net)
@@ -123,15 +185,28 @@ def main():
                                  f"{100 * worst['ratio']:.0f}", worst["shape"], f"({worst['x']:.1f}, {worst['y']:.1f})"])
 
     lines = [
+        f".. generated by make grid-report (scripts/grid_report.py) from the sign-off of {arguments.run}",
+        "",
         "Power grid at the peak workload",
         "===============================",
         "",
-        f"The workload draws {figures['power_mw']:.1f} mW. Drops are static, from signoff's ir check on "
-        f"{report.get('name', 'the block')}, and are linear in current, so the drop at {POWER_SCALE} times peak power "
-        f"is {POWER_SCALE} times the drop at peak.",
+        f"The figures come from the sign-off of {arguments.run}. The peak workload draws {figures['power_mw']:.1f} mW "
+        f"in sign-off's power run at the typical corner, with the access power that the workload leaves out "
+        "added to every macro from the typical Liberty access energies, so that every macro is accessed every "
+        "cycle. Every current and drop below rests on that typical power and is an estimate. Each rail is fed "
+        "from the chip's TopMetal2 grid at five TopMetal1 landing pads.",
         "",
-        *table(["Rail", "Supply (V)", "Worst (mV)", "Worst (%)", "Limit (%)", f"{POWER_SCALE} x peak (%)",
-                "Budget (%)", "Average (mV)", "Worst instance (um)", "Check"], drop_rows),
+        *table(["Rail", "Peak (mA)", f"{POWER_SCALE} x peak (mA)", "Through the pads (mA)"], current_rows),
+        "",
+        "Each pad's current is the sum over the grid elements at its feed point in sign-off's current file.",
+        "",
+        *table(["Rail", "Pad", "Feed point (um)", "Peak (mA)", f"{POWER_SCALE} x peak (mA)", "Share (%)"], pad_rows),
+        "",
+        f"Drops are static, from sign-off's ir check, and are linear in current, so the drop at {POWER_SCALE} times "
+        f"peak power is {POWER_SCALE} times the drop at peak.",
+        "",
+        *table(["Rail", "Supply (V)", "Peak (mV)", "Peak (%)", "Limit (%)", f"{POWER_SCALE} x peak (mV)",
+                f"{POWER_SCALE} x peak (%)", "Budget (%)", "Average (mV)", "Worst instance (um)", "Check"], drop_rows),
         "",
         f"Current density is judged at {POWER_SCALE} times peak power against {100 * density['limit_share']:.0f}% of "
         "DCCURRENTDENSITY, per um of width on wires and per cut on vias. The worst item of each layer is listed.",
@@ -141,10 +216,13 @@ def main():
     ]
     if rails is not None:
         lines += [
-            "The IR tool ties the rectangles of each cell's supply pin together at 1 milliohm, so its Metal1 figures "
-            "above are those of the rail gaps between cells. Each rail is also solved as a line between its via stacks, "
-            "with each cell's power drawn at its pin and the tool's voltages at the stacks. The drop column is the worst "
-            f"drop inside a span below its stacks at {POWER_SCALE} times peak, and the last column adds it to the worst drop.",
+            "The IR tool behind sign-off's ir check ties the rectangles of each cell's supply pin together at 1 milliohm, "
+            "so its Metal1 figures above are those of the short rail pieces between neighbouring cells' pin stubs, with "
+            "the rail under each cell shorted, and they are not the rails' current. The Metal1 rails are judged instead "
+            "by the rail check that stands in for them (make rail-current): each rail is solved as a line between its "
+            "via stacks, with each cell's power drawn at its pin and the tool's voltages at the stacks. The drop column "
+            f"is the worst drop inside a span below its stacks at {POWER_SCALE} times peak, and the last column adds it "
+            "to the worst drop.",
             "",
             *table(["Rail", "Worst", "Limit", "Use (%)", "Place (um)", "Span drop (mV)", "Sum (%)"], rail_rows),
             "",
