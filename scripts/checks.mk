@@ -58,6 +58,7 @@ grid-report:
 	  { cat $(CHECKS_BUILD)/grid_report_bad.log; echo "grid_report failed on the bad case for another reason"; exit 1; }
 	$(PYTHON) scripts/grid_report.py --signoff $(SIGNOFF_OUT) --density $(CHECKS_BUILD)/current_density/current_density.json \
 	  --rails $(CHECKS_BUILD)/rail_current/rail_current.json --config $(SIGNOFF_CONFIG) --run "$(GRID_RUN)" \
+	  --shapes $(CHECKS_BUILD)/current_density/supply_shapes.tsv \
 	  --out $(CHECKS_BUILD)/grid_report.rst
 
 include scripts/clock_report.mk

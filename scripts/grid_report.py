@@ -47,10 +47,35 @@ def read_voltages(path):
     return rows
 
 
-def pad_currents(path, sources):
-    """Current into the grid at each feed point: the sum over the elements at its node, the node
-    of the feed point's layer nearest to it, where every current flows away from the source."""
-    nodes = {}
+def read_pads(path, net, sources):
+    """The landing pad under each feed point: the supply shape of kind pad on its layer that holds it."""
+    pads = []
+    try:
+        lines = [line.rstrip("\n").split("\t") for line in open(path)]
+    except OSError as error:
+        fail(f"cannot read the supply shapes {path}: {error}")
+    for layer, x, y in sources:
+        found = None
+        for fields in lines:
+            if len(fields) != 8 or fields[0] != "wire" or fields[1] != net or fields[2] != layer or fields[3] != "pad":
+                continue
+            try:
+                box = [float(value) for value in fields[4:]]
+            except ValueError:
+                fail(f"{path}: unread line: {' '.join(fields)}")
+            if box[0] <= x <= box[2] and box[1] <= y <= box[3]:
+                found = box
+        if found is None:
+            fail(f"{path} has no {net} pad on {layer} at ({x}, {y})")
+        pads.append((layer, (x, y), found))
+    return pads
+
+
+def pad_currents(path, pads):
+    """Current that leaves each pad: the sum over the grid elements with one end on the pad and the
+    other off it, vias to the layer below included, since every current flows away from a feed point."""
+    currents = [0.0] * len(pads)
+    count = 0
     with open(path, newline="") as stream:
         reader = csv.reader(stream)
         header = next(reader, None)
@@ -60,25 +85,21 @@ def pad_currents(path, sources):
             try:
                 if len(row) != 7:
                     raise ValueError
-                first = (row[0], float(row[1]), float(row[2]))
-                second = (row[3], float(row[4]), float(row[5]))
+                ends = [(row[0], float(row[1]), float(row[2])), (row[3], float(row[4]), float(row[5]))]
                 current = abs(float(row[6]))
                 if not math.isfinite(current):
                     raise ValueError
             except ValueError:
                 fail(f"{path}:{number}: unread line: {','.join(row)}")
-            for node in (first, second):
-                nodes[node] = nodes.get(node, 0.0) + current
-    if not nodes:
+            count += 1
+            for index, (layer, _, box) in enumerate(pads):
+                inside = [name == layer and box[0] - 1e-3 <= x <= box[2] + 1e-3 and box[1] - 1e-3 <= y <= box[3] + 1e-3
+                          for name, x, y in ends]
+                if inside[0] != inside[1]:
+                    currents[index] += current
+    if count == 0:
         fail(f"{path} holds no element")
-    found = []
-    for layer, x, y in sources:
-        near = [node for node in nodes if node[0] == layer]
-        if not near:
-            fail(f"{path} has no node on {layer}")
-        node = min(near, key=lambda node: math.hypot(node[1] - x, node[2] - y))
-        found.append(((x, y), node, nodes[node]))
-    return found
+    return currents
 
 
 def table(header, rows):
@@ -95,6 +116,8 @@ def main():
     parser.add_argument("--density", default="build/checks/current_density/current_density.json")
     parser.add_argument("--rails", help="rail_current.py's summary, for the Metal1 rails solved between their via stacks")
     parser.add_argument("--config", default="signoff/larch_hdrc.toml", help="sign-off configuration, for the feed points")
+    parser.add_argument("--shapes", default="build/checks/current_density/supply_shapes.tsv",
+                        help="supply shapes written by current_density.py, for the landing pads")
     parser.add_argument("--run", default="an unnamed run", help="the run that the figures come from")
     parser.add_argument("--out", default="build/checks/grid_report.rst")
     arguments = parser.parse_args()
@@ -155,13 +178,15 @@ def main():
         if net not in sources:
             fail(f"{arguments.config} gives {net} no feed points")
         drawn = figures["power_mw"] / supply
-        pads = pad_currents(folder / "ir" / f"{net}.current.csv", sources[net])
-        fed = 1e3 * sum(current for _, _, current in pads)
+        pads = read_pads(arguments.shapes, net, sources[net])
+        currents = pad_currents(folder / "ir" / f"{net}.current.csv", pads)
+        fed = 1e3 * sum(currents)
         if abs(fed - drawn) > PAD_BALANCE * drawn:
-            fail(f"the feed points of {net} carry {fed:.1f} mA, the rail draws {drawn:.1f} mA")
+            fail(f"the pads of {net} pass {fed:.1f} mA, the rail draws {drawn:.1f} mA")
         current_rows.append([net, f"{drawn:.1f}", f"{POWER_SCALE * drawn:.1f}", f"{fed:.1f}"])
-        for index, ((x, y), node, current) in enumerate(pads, 1):
-            pad_rows.append([net, str(index), f"({x:.1f}, {y:.1f})", f"{1e3 * current:.1f}",
+        for index, ((_, (x, y), box), current) in enumerate(zip(pads, currents), 1):
+            pad_rows.append([net, str(index), f"({x:.1f}, {y:.1f})",
+                             f"{box[2] - box[0]:.0f} x {box[3] - box[1]:.0f}", f"{1e3 * current:.1f}",
                              f"{1e3 * POWER_SCALE * current:.1f}", f"{100e3 * current / fed:.0f}"])
 
         if rails is not None:
@@ -198,9 +223,11 @@ def main():
         "",
         *table(["Rail", "Peak (mA)", f"{POWER_SCALE} x peak (mA)", "Through the pads (mA)"], current_rows),
         "",
-        "Each pad's current is the sum over the grid elements at its feed point in sign-off's current file.",
+        "Each pad's current is the sum over the elements of sign-off's current file that join the pad to the rest "
+        "of the grid, along TopMetal1 and through the vias below it.",
         "",
-        *table(["Rail", "Pad", "Feed point (um)", "Peak (mA)", f"{POWER_SCALE} x peak (mA)", "Share (%)"], pad_rows),
+        *table(["Rail", "Pad", "Feed point (um)", "Pad size (um)", "Peak (mA)", f"{POWER_SCALE} x peak (mA)",
+                "Share (%)"], pad_rows),
         "",
         f"Drops are static, from sign-off's ir check, and are linear in current, so the drop at {POWER_SCALE} times "
         f"peak power is {POWER_SCALE} times the drop at peak.",
