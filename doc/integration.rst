@@ -42,6 +42,13 @@ Port budgets
      - 5 ns
      - ``sg13g2_buf_4``, 10 fF
 
+Test inputs
+-----------
+
+``test_mode`` must be set before the clocks start and held while they run, so no mode times a path from it. In scan shift both clocks run at 40 ns and every port has 10 ns each way. The chip's test controller must change ``scan_en`` only between shift pulses, at most 10 ns and at least 0.1 ns after a ``clk`` edge at the pin, because the block times the scan-enable network from the pin to the scan-enable pin (``SCE``) of every scan flop and clock gate within one shift period, with hold at the shift clock. For a scan capture, ``scan_en`` falls after the last shift pulse and at least one shift period before the launch pulse, and rises after the capture pulse. In run r23b the block's network reaches the scan-enable pins 1.25 to 5.22 ns after the input delay at the slow corner and 0.49 to 2.31 ns at the fast one, the chip's driver included, and leaves 21.3 ns of setup and 1.18 ns (slow) and 0.47 ns (fast) of hold at the shift clock.
+
+``mbist_en`` is a ``clk`` input with the 5 ns budget of the test pins. It may rise at any time in functional mode, and a fall before ``mbist_done`` ends the run early (interface description, section Memory BIST).
+
 Power
 -----
 
@@ -50,7 +57,7 @@ The block uses TopMetal1 as its top layer and leaves TopMetal2 to the chip. Each
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout into ``build/flow/handoff/``, then reads the abstract, the netlist, the parasitics, the constraints and the models back before it reports success.
+``make handoff`` writes the views of the final layout into ``build/flow/handoff/``, then reads the abstract, the netlist, the parasitics, the constraints and the models back before it reports success. The abstract, the three timing models and the grid report of the signed-off run are also committed under ``views/``, and sign-off holds the committed views to the rebuilt ones.
 
 .. list-table::
    :header-rows: 1
@@ -72,14 +79,14 @@ Hand-off views
    * - ``larch_hdrc_slow.lib``, ``larch_hdrc_typ.lib``, ``larch_hdrc_fast.lib``
      - Timing models of functional mode
 
-The kit's extraction rules have a single process corner, and the SPEF file holds the nominal extraction. The slow and fast timing models are made with copies of it whose capacitance is scaled by 1.12 and 0.88, as sign-off reads those corners, so a chip-level timer reading ``larch_hdrc.spef`` should apply the same scale. The SDC files are written by the timing tool from the project's constraints, so every port budget names as its reference pin the register clock pin nearest the mean clock arrival. They are valid with this netlist and SPEF only.
+The kit's extraction rules have a single process corner, and the SPEF file holds the nominal extraction. The slow and fast timing models are made with copies of it whose capacitance is scaled by 1.12 and 0.88, as sign-off reads those corners, so a chip-level timer reading ``larch_hdrc.spef`` should apply the same scale: at the slow corner it reads the file with every capacitance multiplied by 1.12, at the fast corner by 0.88, and at the typical corner as it is. The SDC files are written by the timing tool from the project's constraints, so every port budget names as its reference pin the register clock pin nearest the mean clock arrival. They are valid with this netlist and SPEF only.
 
 Each timing model is made with only its own corner's libraries loaded, because with several corners loaded the tool gives the fast model the clock-to-output delays of the slow corner. The models are made from the functional constraints without the budgets' driving cell, to avoid counting the chip's driver twice in the setup and hold times. The tool sets port delays, loads and OCV derates aside while it builds a model, and the chip level applies its own. Every model carries the minimum and maximum insertion delay of each clock port (``min_clock_tree_path`` and ``max_clock_tree_path``), against which the chip-level tree is balanced. Scan shift, scan capture and memory test have no model and are timed flat with the netlist, the SPEF and the SDC of the mode.
 
 Fill and density
 ----------------
 
-The GDS carries no fill on any layer. The kit's density rules, run on the final layout as delivered, find every metal layer and Activ below their global minimum (Activ 31.5% against 35%, Metal1 to Metal5 between 18.7% and 25.0% against 35%, TopMetal1 22.7% against 25%) and no layer above a maximum. The chip's fill step must cover the block.
+The GDS carries no fill on any layer, and the block is signed off without it. Run r23b leaves +0.011 ns of setup (the recovery check of ``rst_n`` in scan capture; +0.248 ns on the worst data path in functional mode) and +0.036 ns of hold at the fast corner for the coupling that the chip's fill adds, so the fill should keep its usual spacing to signal wires. The kit's density rules, run on the final layout of run r22, find every metal layer and Activ below their global minimum (Activ 31.5% against 35%, Metal1 to Metal5 between 18.7% and 25.0% against 35%, TopMetal1 22.7% against 25%) and no layer above a maximum. The chip's fill step must cover the block.
 
 Software
 --------

@@ -376,7 +376,27 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 0 router violations; sign-off: routing, DRC (main rules) and LVS clean
      - 1,200,550 (routed)
      - 
+   * - :doc:`r23a <r23_scan_enable>`
+     - 681215d, IIR stage
+     - synthesis to GDS in one pass on a new machine (files of f32f3a2, flow of d9e5bba), r22 again; sign-off's timing group with the constraints of r23b
+     - +0.043 (sign-off, timing group); +0.041 (route, extracted)
+     - 0
+     - +0.034 (sign-off)
+     - 39
+     - 0 router violations
+     - 
+     - 54,672
+   * - :doc:`r23b <r23_scan_enable>`
+     - 681215d, IIR stage
+     - r23a's placement, then the tree to GDS with ``scan_en`` timed in shift and ``mbist_en`` in func (commit fa7b720); hand-off views; whole sign-off in one invocation with ``--record``: SIGNOFF PASS
+     - +0.011 (sign-off)
+     - 0 (sign-off)
+     - +0.036 (sign-off)
+     - 39
+     - 0 router violations; sign-off: routing, DRC (main rules) and LVS clean
+     - 1,200,086 (routed)
+     - 54,672
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
 
-Verification runs are recorded in :doc:`m1 <m1_mutants>` (mutants and coverage). The layout picture ``layout.png`` is of run r22.
+Verification runs are recorded in :doc:`m1 <m1_mutants>` (mutants and coverage). The layout picture ``layout.png`` is of run r23b.
