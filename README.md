@@ -2,32 +2,40 @@
 
 Larch-HDRC is the dual-gain HDR fusion and raw compression block of a cinema camera sensor-interface chip. It takes four dual-gain pixels a cycle from the sensor receiver, removes the black level of each column, applies per-column gains, fuses high and low gain into one 12-bit log-encoded value per pixel, predicts and quantizes every pixel, and packs length-limited Golomb-Rice codes into 128-bit words for the frame writer. It is one flat block in IHP SG13G2 with fifteen SRAM macros, a 100 MHz core clock and an AXI4-Lite control port at 50 MHz.
 
-![Routed design, run r22: the pipeline in the south band, Metal5 in red, TopMetal1 in blue](runs/layout.png)
+![Routed design, run r23b: the pipeline in the south band, Metal5 in red, TopMetal1 in blue](runs/layout.png)
 
-Sign-off gives **SIGNOFF PASS** on run r22, which `make gds` built in one pass from synthesis to GDS with the committed scripts (commit d9e5bba), and the whole sign-off ran on it in one invocation with `--record`. Two items stay open in `signoff/pending`, each with a reason that starts with `tool:`. Sign-off's static drop analysis models each cell's supply pin so that the Metal1 rail under the cell is shorted, so the project's current-density check, which reads that analysis' current file, fails on the Metal1 rails. The rails solved on their own between their via stacks (`make rail-current`) stand in and reach 55% of the bar on VDD. The RTL was frozen at commit 905c282 and changed once since, at commit 681215d, which gives the offset IIR update a pipeline stage of its own (see the specification, section RTL freeze). The layout comes from the route, a clock step on the routed tree's extraction, three repair rounds for slew, load, setup and hold on the extraction of the wires before each, and a last round, run twice, that times on the extraction alone (carry chains of the ratio unit drawn together, cells sized, connections taken round the landing pads, buffers for pins over a limit, drivers of pins near a limit sized up, slow clock leaves copied). In run r22's sign-off every check passes: setup (+0.043 ns) and hold (+0.034 ns) in every mode and corner, slew and load, clocks, routing, DRC on the kit's main rules (its extra rules are left out, as at a release; the GDS has no fill, and the kit's density rules, run apart, find every metal layer and Activ below its minimum density, which the integration notes hand to the chip's fill step), LVS, antennas, the static drop, coverage and mutants. The mutants bar is met only when sign-off proves one mutant equivalent, which it did in this run, and sign-off writes that proof's model in one of two forms from run to run on the same RTL, of which only one is proved within its CPU limit, so the mutants check passes in about half of all runs (see below). Of the project's own checks, scan shift, four-state, the clock report, rail current and the grid report pass.
+## Status
+
+Run r23b gives **SIGNOFF PASS** in every mode and corner (commit 828db48 holds its flow, constraints and views; the record is [runs/r23_scan_enable.rst](runs/r23_scan_enable.rst)). It times the scan-enable network in scan shift and `mbist_en` in functional mode, which no mode had timed before. The project's own checks pass on it, except current density on the Metal1 rails in sign-off's current file, for which the rail check stands in. Release 1.0 has not been made: a `make signoff` from a clean clone of the release commit has not yet been run.
 
 ## Targets
 
+Figures marked sign-off come from `signoff run signoff/larch_hdrc.toml -j 10 --record` on run r23b, one invocation of every check, as written to `runs/signoff.csv`. The rest come from the project's checks on the same layout and sign-off's extraction.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 | +0.043 ns in every mode (sign-off, extracted; worst item the recovery check of `rst_n` in capture, worst path +0.134 ns) | r22 |
-| Setup after placement and clock tree | slack >= 0 | +0.007 ns placed, +0.012 ns after the clock tree | r20 |
-| Hold, slow and fast, every mode, 50 ps uncertainty | slack >= 0 | met in every mode and corner, +0.034 ns at fast (sign-off) | r22 |
-| Port registers within 0.5 ns of the mean clock arrival | <= 0.5 ns | met in every mode (sign-off) | r22 |
-| Macro clock ahead of its capture flops | >= 0.8 ns after OCV | 0.882 ns at FIFO macro 0 on the final database with sign-off's extraction (`make clock-report`); 1.233 ns after the clock tree (r20) | r22 |
-| Register clock skew | at most 1.0 ns, from the port-register bar | 0.993 ns on `clk` and 0.179 ns on `axi_clk` at slow (`make clock-report`, sign-off's extraction) | r22 |
-| Sustained line rate, peak workload | <= 1,056 cycles a line | 1,056 (`FIGURE line_cycles`) | bench `test=workload` |
-| Rate turnaround | <= 24 cycles | asserted in the RTL in every bench run | bench, all runs |
-| Logic cells | about 31,000 | 54,672 at `COEF_WIDTH` 10 (sign-off) | r9 |
-| Utilization | 53% | 53.9% (final database, `make clock-report`) | r22 |
-| Aspect ratio | about 2:1 | 2.00:1 (frozen core 4067.52 x 2033.64 um) | r9 |
-| Static IR drop a rail at peak | <= 1.6% | 1.17% on VDD, 1.02% on VSS (sign-off); 1.46% and 1.28% at 1.25 x peak against 2%, 1.56% and 1.37% with the drop inside a rail span added (`make grid-report`) | r22 |
-| Current density at 1.25 x peak | <= 70% of the LEF limit | Metal2 to TopMetal1 and every via pass, VDD Metal5 at 76% of its bar (`make current-density`). Metal1 rails 0.382 mA/um on VDD and 0.324 on VSS against 0.7, each rail solved between its via stacks (`make rail-current`, standing in because sign-off's current file shorts the rail under each cell; that file gives 1.072 and 1.032, a pending row with a 'tool:' reason) | r22 |
-| Slew, load and fanout | within the Liberty limits at every corner | met at every corner (sign-off) | r22 |
-| Routing | no violation | 0 after the route stage and after the last round; sign-off's check passes | r22 |
-| DRC and LVS | clean | DRC clean on the kit's main rules, extra rules left out as at a release (sign-off); no fill, so the kit's density rules, run apart, find every metal layer and Activ below its minimum (runs/r22_rebuild.rst); LVS clean | r22 |
+| Setup at slow 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 in every mode | +0.011 ns (sign-off; recovery of `rst_n` in capture), +0.248 ns on the worst data path in `func` | r23b |
+| Hold at slow and fast, 50 ps uncertainty | slack >= 0 in every mode | +0.036 ns at fast (sign-off) | r23b |
+| Scan enable, shift at 40 ns | timed, slack >= 0 | setup +21.3 ns, hold +1.18 ns slow and +0.47 ns fast from `scan_en` (`make scan-enable-report`) | r23b |
+| Port registers near the mean clock arrival | 0.5 ns (1.2 ns in shift) | 0.440 ns in capture, 0.544 ns in shift (sign-off) | r23b |
+| Macro clock ahead of its capture flops | >= 0.8 ns after OCV | 0.832 ns at FIFO macro 1 (`make clock-report`) | r23b |
+| Register clock skew | <= 1.0 ns | 0.996 ns on `clk`, 0.092 ns on `axi_clk` at slow (`make clock-report`) | r23b |
+| Sustained line rate, peak workload | <= 1,056 cycles a line | 1,056 (`FIGURE line_cycles`, sign-off) | r23b |
+| Rate turnaround | <= 24 cycles | asserted in the RTL in every bench run | bench |
+| Logic cells | about 31,000 (planned 62,000 in the limits) | 54,672 at `COEF_WIDTH` 10 (sign-off; the specification's Size section says why) | r23b |
+| Outline | die <= 8,405,600 um2, about 2:1, 53% | 8,405,578 um2, 2.00:1, 53.9% (sign-off) | r23b |
+| Static IR drop a rail at peak | <= 1.6% | 1.17% on VDD, 1.02% on VSS (sign-off); 1.46% and 1.28% at 1.25 x peak (`views/grid_report.rst`) | r23b |
+| Current density at 1.25 x peak | <= 70% of the LEF limit | Metal2 to TopMetal1 and every via pass, at most 76% of the bar (VDD Metal5); Metal1 rails 0.382 and 0.324 mA/um against 0.7 (`make rail-current`) | r23b |
+| Slew, load and fanout | Liberty limits | met at every corner (sign-off) | r23b |
+| Routing, DRC and LVS | clean | clean; DRC on the kit's main rules, extra rules left out as at a release | r23b |
+| Power at the peak workload | | 204.9 mW at typical (sign-off; macro access power from typical Liberty energies, an estimate) | r23b |
 
-Runs are recorded in [runs/](runs/README.rst). Figures marked sign-off come from `signoff run signoff/larch_hdrc.toml -j 10 --record` on the r22 layout, one invocation of every check, 23 minutes, and `runs/signoff.csv` holds them; the rest come from the flow's own reports and the project's checks on the same layout. Run r22 repeats run r21g's stages from synthesis (r21g had been assembled from the stage databases of runs r20, r20b and r21d), identical to it up to the second pass of the last round, which ends 0.006 ns better. Mutants depend on one equivalence proof. A mutant that changes no output (coder lane 0's clock gate held open) is proved equivalent within the proof's CPU limit of 17 s only when sign-off writes its model in the form that the proof finishes in 9 to 13 s, as in the sign-off of runs r17b, r21d and r22 and in `make test` on commit d905a35. In runs r20, r20b and r21g, in CI on commit 430ca7b and in `make test` on an idle machine after it, the model came out in the other form, the proof was cut off and the bar read 83.3% against 85%. The RTL and the benches were the same in all of these runs, and the machine's load does not decide it, so this is a fault of the command. It stands in `signoff/pending` under `larch_hdrc:mutants:all` with a `tool:` reason, so that `make test` and CI end in SIGNOFF OPEN when the proof is cut off; when it finishes, sign-off passes the check and notes the row. Sign-off's `patience` setting does not lengthen that limit. The four survivors change no port under the interface's rules, so no test can catch them (runs/m1_mutants.rst); one of them (mutant 29) is proved equivalent by sign-off's own proof command in 577 s. No own check stands in for the proof.
+## Open
+
+- Mutants: the bar (85%) is met only when sign-off proves mutant 33 equivalent, and it writes that proof's model in one of two forms from run to run, of which one is cut off at its CPU limit (83.3% then). It passed in r23b's sign-off and in `make test` this session. Pending row with a `tool:` reason; no own check stands in ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
+- Current density, Metal1 rails in sign-off's current file: 1.072 and 1.030 mA/um against 0.7, because the IR tool shorts the rail under each cell. Pending row with a `tool:` reason; `make rail-current` stands in and passes at 55% ([runs/r22_rebuild.rst](runs/r22_rebuild.rst), specification, section Floorplan).
+- Fill and density: the GDS has no fill, so the kit's density rules find every metal layer and Activ below their minimum (run r22's layout); fill is left to the chip (integration notes). The kit's extra DRC rules were not run.
+- Release 1.0: not made (see Status).
 
 ## Tools
 
@@ -43,10 +51,12 @@ The project needs the tools installed on its build machine: `signoff` (the proje
 | `make place` | Synthesis, floorplan, scan, grid, placement and repair into `build/flow/` |
 | `make ci-flow` | The flow through placement with its checks, the floorplan and scan check, early sign-off and the four-state simulation |
 | `make cts`, `make route`, `make eco`, `make route-report`, `make gds` | Later stages of the flow. `make eco` corrects the clock tree, repairs slew, load, setup and hold in three rounds, each on the extraction of the routed wires before it, and ends with two passes of a last round that times on the extraction alone, routing again only what changed; `make route-report` reports timing and slew on the repaired layout's extraction, with sign-off's capacitance scale at each corner |
-| `make signoff` | Every stage to GDS, the whole sign-off run into `build/signoff/full/` and the project's own checks |
+| `make signoff` | Every stage to GDS, the hand-off views, the whole sign-off run into `build/signoff/full/` and the project's own checks |
 | `make checks` | Scan shift through every chain on the final netlist, clock report, current density, rail current and the grid report, each first rejecting its bad case |
 | `make four-state` | Icarus run in which no control output is unknown after reset |
-| `make handoff` | Abstract LEF, netlists, SPEF, SDC of each mode and Liberty models of the final layout |
+| `make handoff` | Abstract LEF, netlists, SPEF, SDC of each mode and Liberty models of the final layout; `make signoff` builds them too |
+| `make scan-enable-report` | Setup, hold, insertion delay and slew of the scan-enable network in shift, on sign-off's extraction |
+| `make synth-units` | Logic cells of each unit from a synthesis with the hierarchy kept |
 
 CI runs `.ci/run`, which calls `make model`, `make test` and `make ci-flow`. On a clean clone of commit 9fdf57e with an empty home folder it passed in 21.6 minutes, with mutants open under their pending row because the proof of mutant 33 was cut off in that run.
 
@@ -63,4 +73,5 @@ CI runs `.ci/run`, which calls `make model`, `make test` and `make ci-flow`. On 
 | `flow/` | Tcl flow, one script a stage, driven by `flow/flow.mk` |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration and the locked limits |
+| `views/` | Committed hand-off views (abstract LEF, Liberty models) and the grid report, generated from run r23b |
 | `runs/` | Run table, run records, pictures, and `signoff.csv`, the main sign-off figures as written by `signoff run --record` |
