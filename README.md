@@ -32,7 +32,7 @@ Figures marked sign-off come from `signoff run signoff/larch_hdrc.toml -j 10 --r
 
 ## Open
 
-- Mutants: the bar (85%) is met only when sign-off proves mutant 33 equivalent, and it writes that proof's model in one of two forms from run to run, of which one is cut off at its CPU limit (83.3% then). It passed in r23b's sign-off and in `make test` this session. Pending row with a `tool:` reason; no own check stands in ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
+- Mutants: the bar (85%) is met only when sign-off proves mutant 33 equivalent, and it writes that proof's model in one of two forms from run to run, of which one is cut off at its CPU limit (83.3% then). It passed in r23b's sign-off and in CI on a clean clone of commit 828db48. Pending row with a `tool:` reason; no own check stands in ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
 - Current density, Metal1 rails in sign-off's current file: 1.072 and 1.030 mA/um against 0.7, because the IR tool shorts the rail under each cell. Pending row with a `tool:` reason; `make rail-current` stands in and passes at 55% ([runs/r22_rebuild.rst](runs/r22_rebuild.rst), specification, section Floorplan).
 - Fill and density: the GDS has no fill, so the kit's density rules find every metal layer and Activ below their minimum (run r22's layout); fill is left to the chip (integration notes). The kit's extra DRC rules were not run.
 - Release 1.0: not made (see Status).
