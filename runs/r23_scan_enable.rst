@@ -122,4 +122,11 @@ The scan-enable network, before (r23a, the r22 layout) and after (r23b), by ``ma
 
 The worst hold from ``scan_en`` is at ``p0_data[76]``, a pixel input register beside the south pins, and the latest load is in the ratio unit. The project's checks on r23b (``make -k checks four-state scan-enable-report``) give scan shift on all eight chains, four-state, the clock report (``clk`` skew 0.996 ns and ``axi_clk`` 0.092 ns at slow, macro lead 0.832 ns at FIFO macro 1, utilization 53.9%), rail current (0.382 and 0.324 mA/um) and the grid report (``views/grid_report.rst``, 1.46% and 1.28% at 1.25 times peak), and current density fails on the Metal1 rails in sign-off's current file as in r22 (1.072 and 1.030 mA/um), under its pending row. Each check rejected its bad case in the same run. The scan-enable report has no bar and judges nothing.
 
+The kit's extra DRC rules, which the configuration leaves out, were run afterwards on r23b's GDS by sign-off's drc check alone, in a second project root whose configuration differs only in ``extra_rules = true`` (``--only drc -j 4``):
+
+::
+
+    PASS  drc          3 of 3 items passed, 4622 s
+            note: density was not checked
+
 Not done: r23b was not built from synthesis in one pass. Its stages up to placement are r23a's, made by the same scripts with the same constraints before the tree, and a ``make signoff`` from a clean clone has not been run on these files.

@@ -27,14 +27,14 @@ Figures marked sign-off come from `signoff run signoff/larch_hdrc.toml -j 10 --r
 | Static IR drop a rail at peak | <= 1.6% | 1.17% on VDD, 1.02% on VSS (sign-off); 1.46% and 1.28% at 1.25 x peak (`views/grid_report.rst`) | r23b |
 | Current density at 1.25 x peak | <= 70% of the LEF limit | Metal2 to TopMetal1 and every via pass, at most 76% of the bar (VDD Metal5); Metal1 rails 0.382 and 0.324 mA/um against 0.7 (`make rail-current`) | r23b |
 | Slew, load and fanout | Liberty limits | met at every corner (sign-off) | r23b |
-| Routing, DRC and LVS | clean | clean; DRC on the kit's main rules, extra rules left out as at a release | r23b |
+| Routing, DRC and LVS | clean | clean (sign-off); the kit's extra DRC rules, left out of the configuration as at a release, pass in a sign-off DRC run of their own | r23b |
 | Power at the peak workload | | 204.9 mW at typical (sign-off; macro access power from typical Liberty energies, an estimate) | r23b |
 
 ## Open
 
 - Mutants: the bar (85%) is met only when sign-off proves mutant 33 equivalent, and it writes that proof's model in one of two forms from run to run, of which one is cut off at its CPU limit (83.3% then). It passed in r23b's sign-off and in CI on a clean clone of commit 828db48. Pending row with a `tool:` reason; no own check stands in ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
 - Current density, Metal1 rails in sign-off's current file: 1.072 and 1.030 mA/um against 0.7, because the IR tool shorts the rail under each cell. Pending row with a `tool:` reason; `make rail-current` stands in and passes at 55% ([runs/r22_rebuild.rst](runs/r22_rebuild.rst), specification, section Floorplan).
-- Fill and density: the GDS has no fill, so the kit's density rules find every metal layer and Activ below their minimum (run r22's layout); fill is left to the chip (integration notes). The kit's extra DRC rules were not run.
+- Fill and density: the GDS has no fill, so the kit's density rules find every metal layer and Activ below their minimum (run r22's layout); fill is left to the chip (integration notes).
 - Release 1.0: not made (see Status).
 
 ## Tools
