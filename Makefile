@@ -41,7 +41,7 @@ ci-flow: flow-ci early four-state
 # project's own checks
 signoff: gds handoff
 	verdict=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || verdict=$$?; \
-	$(MAKE) -k checks four-state scan-enable-report && exit $$verdict
+	$(MAKE) -k checks four-state scan-enable-report CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef && exit $$verdict
 
 clean:
 	rm -rf build/flow build/signoff

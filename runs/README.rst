@@ -396,6 +396,16 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 0 router violations; sign-off: routing, DRC (main rules) and LVS clean
      - 1,200,086 (routed)
      - 54,672
+   * - :doc:`r24 <r24_release>`
+     - 681215d, IIR stage
+     - release 1.0: ``make signoff`` on a clean clone of dd631ab, repeating r23b exactly; ``--release``: SIGNOFF PASS
+     - +0.011 (sign-off)
+     - 0 (sign-off)
+     - +0.036 (sign-off)
+     - 39
+     - 0 router violations; sign-off: routing, DRC (main rules) and LVS clean
+     - 1,200,086 (routed)
+     - 54,672
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
 

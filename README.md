@@ -6,7 +6,7 @@ Larch-HDRC is the dual-gain HDR fusion and raw compression block of a cinema cam
 
 ## Status
 
-Run r23b gives **SIGNOFF PASS** in every mode and corner (commit 828db48 holds its flow, constraints and views; the record is [runs/r23_scan_enable.rst](runs/r23_scan_enable.rst)). It times the scan-enable network in scan shift and `mbist_en` in functional mode, which no mode had timed before. The project's own checks pass on it, except current density on the Metal1 rails in sign-off's current file, for which the rail check stands in. Release 1.0 has not been made: a `make signoff` from a clean clone of the release commit has not yet been run.
+**Release 1.0** is commit dd631ab. Run r24 built it with `make signoff` from a clean clone with an empty build folder, and sign-off gives **SIGNOFF PASS** in every mode and corner, with `--release` too ([runs/r24_release.rst](runs/r24_release.rst)). The layout is run r23b's, which it repeats exactly ([runs/r23_scan_enable.rst](runs/r23_scan_enable.rst)). The project's own checks pass on it, except current density on the Metal1 rails in sign-off's current file, for which the rail check stands in.
 
 ## Targets
 
@@ -35,7 +35,6 @@ Figures marked sign-off come from `signoff run signoff/larch_hdrc.toml -j 10 --r
 - Mutants: the bar (85%) is met only when sign-off proves mutant 33 equivalent, and it writes that proof's model in one of two forms from run to run, of which one is cut off at its CPU limit (83.3% then). It passed in r23b's sign-off and in CI on a clean clone of commit 828db48. Pending row with a `tool:` reason; no own check stands in ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
 - Current density, Metal1 rails in sign-off's current file: 1.072 and 1.030 mA/um against 0.7, because the IR tool shorts the rail under each cell. Pending row with a `tool:` reason; `make rail-current` stands in and passes at 55% ([runs/r22_rebuild.rst](runs/r22_rebuild.rst), specification, section Floorplan).
 - Fill and density: the GDS has no fill, so the kit's density rules find every metal layer and Activ below their minimum (run r22's layout); fill is left to the chip (integration notes).
-- Release 1.0: not made (see Status).
 
 ## Tools
 
