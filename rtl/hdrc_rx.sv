@@ -20,7 +20,13 @@ module hdrc_rx
   logic [10:0] group_count;
   logic [11:0] line_index;
   logic [1:0]  end_delay;
+  logic        fv_low_seen;
+  logic [4:0]  quiet_count;
+  logic        start_pending;
 
+  logic        rise_now;
+  logic        settled;
+  logic        start_request;
   logic        start_now;
   logic        frame_active;
   logic        valid_now;
@@ -29,13 +35,20 @@ module hdrc_rx
   logic        frame_end_now;
   logic [11:0] line_now;
 
+  // A rise of pix_fv waits until 32 cycles after the last valid cycle, so that the previous
+  // frame's last line has been closed by every unit before the start changes their state. The
+  // next frame's first valid cycle cannot come earlier, so the wait never delays a pixel.
+  assign rise_now      = pix_fv & ~fv_q;
+  assign settled       = quiet_count == 5'd31;
+  assign start_request = (rise_now | start_pending) & pix_fv & settled;
+  assign start_now     = start_request & accept;
+
   // frame and line decisions from the pins
-  assign start_now     = pix_fv & ~fv_q & accept;
   assign frame_active  = in_frame | start_now;
   assign valid_now     = frame_active & ~stop & pix_fv & pix_lv & ~group_count[10];
   assign first_now     = valid_now & (group_count == 11'd0);
   assign line_end_now  = p0_tag.valid & ~valid_now;
-  assign frame_end_now = in_frame & end_delay[1] & ~pix_fv;
+  assign frame_end_now = in_frame & end_delay[1] & (fv_low_seen | ~pix_fv);
 
   // the line index advances at the first pixel of every later line
   always_comb begin
@@ -51,22 +64,40 @@ module hdrc_rx
   // frame state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fv_q         <= 1'b1;
-      in_frame     <= 1'b0;
-      line_started <= 1'b0;
-      group_count  <= 11'd0;
-      line_index   <= 12'd0;
-      end_delay    <= 2'b00;
+      fv_q          <= 1'b1;
+      in_frame      <= 1'b0;
+      line_started  <= 1'b0;
+      group_count   <= 11'd0;
+      line_index    <= 12'd0;
+      end_delay     <= 2'b00;
+      fv_low_seen   <= 1'b0;
+      quiet_count   <= 5'd31;
+      start_pending <= 1'b0;
     end else begin
       fv_q <= pix_fv;
 
       if (stop) begin
         in_frame <= 1'b0;
-      end else if (pix_fv && !fv_q) begin
+      end else if (start_request) begin
         in_frame <= accept;
       end else if (frame_end_now) begin
         in_frame <= 1'b0;
       end
+
+      // a low pix_fv in any of the four cycles after a line's last valid cycle ends the frame
+      if (valid_now) begin
+        fv_low_seen <= 1'b0;
+      end else if (!pix_fv) begin
+        fv_low_seen <= 1'b1;
+      end
+
+      if (valid_now) begin
+        quiet_count <= 5'd0;
+      end else if (!settled) begin
+        quiet_count <= quiet_count + 5'd1;
+      end
+
+      start_pending <= (rise_now | start_pending) & pix_fv & ~settled & ~stop;
 
       if (start_now) begin
         line_started <= first_now;
