@@ -70,6 +70,7 @@
       "+test=regs",
       "+test=ratio_dark",
       "+test=widths",
+      "+test=frame_boundary",
       "+test=bist"
     ]
   },

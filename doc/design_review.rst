@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, from the requirements and the plan alone, by looking for faults that a concrete case could show. A second pass over the plan added the cases marked S1 to S5, and S6 was found later by reading the RTL. Each row gives the failing case, its severity, the fix that the specification now carries, and the bench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed before design work, from the requirements and the plan alone, by looking for faults that a concrete case could show. A second pass over the plan added the cases marked S1 to S5, and S6 was found later in the RTL. Each row gives the failing case, its severity, the fix that the specification now carries, and the bench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +98,7 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - The core counts the loaded offset groups and the bands that the previous frame wrote; beyond them it subtracts zero and loads directly, and a line that starts an unwritten band keeps the current step (line 0 takes the default step).
      - ``widths``
    * - S6
-     - ``pix_fv`` falls one to three cycles after a frame's last valid cycle and rises again before the fourth, as the interface's rules allow. The line is then not taken as the last of its frame, and its close appears to overwrite the restart flag that the new frame's start has set, so line 0 of the new frame would carry Restart clear in its header.
-     - low
-     - Not fixed. Found by reading the RTL; not simulated.
-     - none yet
+     - ``pix_fv`` falls one to three cycles after a frame's last valid cycle and rises again before the fifth, as the interface allows. The line is not taken as the last of its frame, so its trailer has no end of frame, ``cod_eof`` is missing and line 0 of the next frame carries Restart clear. With a last line of up to five valid cycles and the rise in the fifth cycle, the start reaches rate control before that line has taken its Restart and step at P11, so it is coded with the next frame's line 0 values.
+     - medium
+     - A low ``pix_fv`` in any of the four cycles after a line's last valid cycle makes it the last of its frame. The receiver takes a frame start no earlier than 32 cycles after the last valid cycle, when every unit has closed the previous frame's last line, and the next frame's first pixel cannot come sooner.
+     - ``frame_boundary``

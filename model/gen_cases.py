@@ -171,6 +171,52 @@ def case_widths():
     return writes, frames
 
 
+def frame_boundary_plan():
+    """Frame ends of case frame_boundary: (fall, rise, groups of the last line), one a frame.
+
+    pix_fv is low from the cycle T+fall after the frame's last valid cycle T and high again from
+    T+rise, 0 for the last frame. Every fall and rise up to T+5, each with last lines of 1 to 6
+    groups and two long ones; then a rise up to ten cycles after a short last line's first
+    valid cycle, and one cycle later.
+    """
+    plan = []
+    for fall in range(1, 5):
+        for rise in range(fall + 1, 6):
+            plan += [(fall, rise, groups) for groups in (1, 2, 3, 4, 5, 6, 12, 40)]
+    for groups in range(1, 6):
+        plan += [(groups % 4 + 1, 11 - groups, groups), (4 - groups % 3, 12 - groups, groups)]
+    plan.append((4, 0, 2))
+    return plan
+
+
+def case_frame_boundary():
+    """Generates tests/cases/frame_boundary: frames of six lines whose last lines are short or long.
+
+    The bench sets pix_fv around each frame end from frame_ends.hex. The budget alternates between
+    0 and its maximum from frame to frame, so the step climbs a line at a time in one frame and
+    falls in the next without saturating, and each frame's last line differs in step and restart
+    from the next frame's line 0.
+    """
+    rng = random.Random(7)
+    columns = 4 * 40
+    black_high = column_black(rng, columns)
+    black_low = column_black(rng, columns)
+    plan = frame_boundary_plan()
+    frames = []
+    for _, _, last in plan:
+        lines = []
+        for index, groups in enumerate([8, 8, 8, 8, 8, last]):
+            signal = [rng.uniform(0, 3900) for _ in range(4 * groups)]
+            lines.append(sensor_line(rng, signal, black_high, black_low, 4.0, ob=index == 0))
+        frames.append(lines)
+    writes = [(model.ADDR_RATIO_COUNT, 16), (model.ADDR_BUDGET, 0), (model.ADDR_RATE, 1 << 24),
+              (model.ADDR_CTRL, 1)]
+    frame_writes = {number: [(model.ADDR_BUDGET, 0x3FFFF if number % 2 else 0)]
+                    for number in range(1, len(frames))}
+    return writes, frames, {'frame_writes': frame_writes,
+                            'frame_ends': [(fall, rise) for fall, rise, _ in plan]}
+
+
 CASES = {
     'short': case_short,
     'workload': case_workload,
@@ -178,6 +224,7 @@ CASES = {
     'fullscale': case_fullscale,
     'ratio_dark': case_ratio_dark,
     'widths': case_widths,
+    'frame_boundary': case_frame_boundary,
 }
 
 
@@ -222,7 +269,7 @@ def hex_text(values, digits):
     return ''.join(f'{value:0{digits}x}\n' for value in values)
 
 
-def case_files(writes, frames, result):
+def case_files(writes, frames, result, frame_writes=None, frame_ends=None):
     regs = [(address << 32) | data for address, data in writes]
     lines = []
     pixels = []
@@ -246,7 +293,7 @@ def case_files(writes, frames, result):
             ys.append(value)
     words = [(eof << 129) | (eol << 128) | data for eof, eol, data in result['words']]
     status = [(address << 32) | result['registers'][address] for address in STATUS_READS]
-    return {
+    files = {
         'sizes.hex': hex_text([len(regs), len(lines), len(pixels), len(words), len(status)], 8),
         'regs.hex': hex_text(regs, 12),
         'lines.hex': hex_text(lines, 8),
@@ -255,6 +302,15 @@ def case_files(writes, frames, result):
         'y.hex': hex_text(ys, 12),
         'status.hex': hex_text(status, 12),
     }
+    # writes made during the frame before the one that they are for: frame, address, data
+    if frame_writes:
+        entries = [(number << 48) | (address << 32) | data
+                   for number in sorted(frame_writes) for address, data in frame_writes[number]]
+        files['frame_regs.hex'] = hex_text(entries, 16)
+    # bench timing of each frame end: cycle of the fall, cycle of the rise (0: no next frame)
+    if frame_ends:
+        files['frame_ends.hex'] = hex_text([(fall << 8) | rise for fall, rise in frame_ends], 4)
+    return files
 
 
 def write_case(name, files):
@@ -282,7 +338,7 @@ def summary(name, result, size):
     escapes = sum(length == 32 for length in codes)
     registers = result['registers']
     ratios = sorted({record['ratio'] for record in records})
-    return (f'{name:10s} {size / 1024:7.1f} KiB  {len(result["words"]):5d} words  steps {steps}  '
+    return (f'{name:14s} {size / 1024:7.1f} KiB  {len(result["words"]):5d} words  steps {steps}  '
             f'escapes {escapes}  ratios {",".join(f"{r:04x}" for r in ratios)}  '
             f'STATUS {registers[model.ADDR_STATUS]:x} RATIO {registers[model.ADDR_RATIO]:04x} '
             f'FRAME {registers[model.ADDR_FRAME]:04x}')
@@ -292,10 +348,11 @@ def main(arguments):
     check_only = '--check' in arguments
     names = [argument for argument in arguments if argument != '--check']
     for name in names or CASES:
-        writes, frames = CASES[name]()
-        result = model.run(writes, frames)
+        writes, frames, *more = CASES[name]()
+        extra = more[0] if more else {}
+        result = model.run(writes, frames, frame_writes=extra.get('frame_writes'))
         check_case(result)
-        files = case_files(writes, frames, result)
+        files = case_files(writes, frames, result, extra.get('frame_writes'), extra.get('frame_ends'))
         if check_only:
             compare_case(name, files)
         else:

@@ -309,7 +309,12 @@ module larch_hdrc_tb;
   bit  rx_in_line = 1'b0;
   bit  rx_line_ob = 1'b0;
   int  rx_since_valid = 1000;
+  bit  rx_fv_low = 1'b0;
+  int  rx_fall_after = 0;
+  int  rx_rise_after = 0;
 
+  // a frame's last line is followed by a low pix_fv in at least one of the four cycles after its
+  // last valid cycle, any other line by a high pix_fv in all four
   always @(posedge clk) begin
     if (pix_fv && pix_lv) begin
       if (!rx_in_line) begin
@@ -323,14 +328,23 @@ module larch_hdrc_tb;
       end
       rx_in_line <= 1'b1;
       rx_since_valid <= 0;
+      rx_fv_low <= 1'b0;
+      rx_fall_after <= 0;
+      rx_rise_after <= 0;
     end else begin
       if (!pix_lv) begin
         rx_in_line <= 1'b0;
         rx_blank_count <= rx_in_line ? 1 : rx_blank_count + 1;
       end
       if (rx_since_valid < 1000) rx_since_valid <= rx_since_valid + 1;
-      if (rx_since_valid == 3 && pix_fv == source_frame_end)
-        $error("stimulus: pix_fv is %0d four cycles after the last valid cycle of a line", pix_fv);
+      if (rx_since_valid < 4 && !pix_fv) rx_fv_low <= 1'b1;
+      if (rx_since_valid == 3 && source_frame_end && pix_fv && !rx_fv_low)
+        $error("stimulus: pix_fv high in all four cycles after the last valid cycle of a frame");
+      if (rx_since_valid == 3 && !source_frame_end && (!pix_fv || rx_fv_low))
+        $error("stimulus: pix_fv low within four cycles after a line that does not end its frame");
+      // cycles after the last valid cycle at which pix_fv falls and rises again
+      if (!pix_fv && rx_fall_after == 0) rx_fall_after <= rx_since_valid + 1;
+      if (pix_fv && rx_fall_after != 0 && rx_rise_after == 0) rx_rise_after <= rx_since_valid + 1;
     end
   end
 
@@ -1107,6 +1121,73 @@ module larch_hdrc_tb;
     run_case("widths");
   endtask
 
+  // frame ends as the case plans them: pix_fv low from T+fall and high again from T+rise after
+  // the last valid cycle T of a frame; each frame's budget is written in the frame before
+  logic [63:0] frame_reg_list [MAX_FRAMES];
+  logic [15:0] frame_end_list [MAX_FRAMES];
+
+  function automatic int end_fall(int frame);
+    return int'(frame_end_list[frame][15:8]);
+  endfunction
+
+  function automatic int end_rise(int frame);
+    return int'(frame_end_list[frame][7:0]);
+  endfunction
+
+  task automatic test_frame_boundary();
+    int short_ends = 0;
+    int long_ends = 0;
+    load_case("frame_boundary", 1'b1);
+    if (n_frames < 2 || n_frames > MAX_FRAMES) $fatal(1, "case frame_boundary has %0d frames", n_frames);
+    $readmemh("tests/cases/frame_boundary/frame_regs.hex", frame_reg_list, 0, n_frames - 2);
+    $readmemh("tests/cases/frame_boundary/frame_ends.hex", frame_end_list, 0, n_frames - 1);
+    for (int f = 0; f < n_frames; f++) begin
+      int last = frame_first[f] + frame_count[f] - 1;
+      if (frame_count[f] < 3) $fatal(1, "case frame_boundary: frame %0d has %0d lines", f, frame_count[f]);
+      if (f > 0 && int'(frame_reg_list[f - 1][63:48]) != f)
+        $fatal(1, "case frame_boundary: write %0d is for frame %0d", f - 1, frame_reg_list[f - 1][63:48]);
+      if ((end_rise(f) == 0) != (f == n_frames - 1) || (f < n_frames - 1 && end_rise(f) <= end_fall(f)))
+        $fatal(1, "case frame_boundary: frame %0d ends with a fall at %0d and a rise at %0d", f, end_fall(f),
+               end_rise(f));
+      fall_at[last] = end_fall(f);
+      if (f + 1 < n_frames) rise_lead[frame_first[f + 1]] = blank_cycles + 1 - end_rise(f);
+      if (groups(last) <= 6) short_ends++;
+      else long_ends++;
+    end
+    apply_regs();
+
+    fork
+      play_all();
+      begin
+        wait (plan_ready);
+        for (int f = 1; f < n_frames; f++) begin
+          wait (cyc >= line_start[frame_first[f - 1] + 1]);
+          axi_write(frame_reg_list[f - 1][47:32], frame_reg_list[f - 1][31:0]);
+          if (last_resp_cycle >= line_end[frame_first[f] - 1])
+            fail($sformatf("write for frame %0d answered at cycle %0d, after frame %0d ended", f, last_resp_cycle,
+                           f - 1));
+        end
+      end
+      // pix_fv at the pins as planned
+      begin
+        wait (plan_ready);
+        for (int f = 0; f + 1 < n_frames; f++) begin
+          wait (cyc >= line_start[frame_first[f + 1]] - 1);
+          if (rx_fall_after != end_fall(f) || rx_rise_after != end_rise(f))
+            fail($sformatf("frame %0d ends with pix_fv low at T+%0d and high at T+%0d, planned T+%0d and T+%0d", f,
+                           rx_fall_after, rx_rise_after, end_fall(f), end_rise(f)));
+        end
+      end
+    join
+    if (rx_fall_after != end_fall(n_frames - 1) || rx_rise_after != 0)
+      fail($sformatf("last frame ends with pix_fv low at T+%0d and high at T+%0d", rx_fall_after, rx_rise_after));
+    $display("frame_boundary: %0d frame ends after short last lines, %0d after long ones", short_ends, long_ends);
+    wait_words(n_words);
+    check_case_output(0, "frame_boundary");
+    check_stream(0, 1'b0, 1'b1);
+    check_status_list();
+  endtask
+
   // memory BIST pins
 
   // 0: mbist_done low, 1: a passing run may finish, 2: a failing run may finish
@@ -1799,6 +1880,7 @@ module larch_hdrc_tb;
       "regs":       test_regs();
       "ratio_dark": test_ratio_dark();
       "widths":     test_widths();
+      "frame_boundary": test_frame_boundary();
       "bist":       test_bist();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
