@@ -8,7 +8,7 @@ Clocks and resets
 
 ``clk`` comes from the sensor receiver at 100 MHz. ``axi_clk`` must be divided from the same source at the chip level so that it rises with every second ``clk`` edge, because the paths between the two domains are timed as synchronous paths. The chip-level tree must keep the two roots aligned within the skew that the block's clock tree reports at its ports. In scan shift both clocks run at 25 MHz.
 
-Both reset inputs are synchronized inside the block, so they may be driven asynchronously. The clocks must run while a reset is asserted: ``rst_n`` must stay low for at least 8 ``clk`` cycles and ``axi_rst_n`` for at least 4 ``axi_clk`` cycles. In test mode the synchronizers are bypassed.
+Both reset inputs are synchronized inside the block, so they may be driven asynchronously. The clocks must run while a reset is asserted: ``rst_n`` must stay low for at least 8 ``clk`` cycles and ``axi_rst_n`` for at least 4 ``axi_clk`` cycles. In test mode the domain resets bypass the synchronizers, while the reset requests still pass them.
 
 Pins
 ----

@@ -100,7 +100,7 @@ Pixel input and coded output sit on the south edge, in the order of the neighbou
      - in
      - 1
      - 
-     - Test mode: reset synchronizers bypassed, clock gates held open by ``scan_en``
+     - Test mode: domain resets bypass their synchronizers, clock gates held open by ``scan_en``
    * - ``scan_in``
      - in
      - 8
@@ -154,19 +154,22 @@ Port timing
 Pixel input
 -----------
 
-A frame starts when ``pix_fv`` rises. A line is the run of valid cycles between two cycles with ``pix_lv`` low. Its column-group index g counts its valid cycles from 0, so a line of G valid cycles holds 4G pixels. The receiver must keep these rules:
+A rise of ``pix_fv`` starts a frame. The frame start is the cycle of the rise or, if that cycle comes less than 32 cycles after the last valid cycle of the previous processed line, the 32nd cycle after that valid cycle. The frame's first valid cycle cannot come earlier (rules below), so this wait never delays a pixel. Everything that depends on the frame start happens in that cycle: the decision whether the frame is processed, the load of the configuration shadow (section Registers) and the frame count in ``FRAME`` and in the headers.
 
-- A line has 1 to 1,024 valid cycles. Valid cycles past the 1,024th of a line are ignored, and the line counts as ending after its 1,024th valid cycle, so the frame-end rule below is judged four cycles after that one.
+A line is the run of valid cycles between two cycles with ``pix_lv`` low. Its column-group index g counts its valid cycles from 0, so a line of G valid cycles holds 4G pixels. The receiver must keep these rules:
+
+- A frame holds at least one line.
+- A line has 1 to 1,024 valid cycles. Valid cycles past the 1,024th of a line are ignored, and the line counts as ending after its 1,024th valid cycle, so the four cycles of the frame-end rule below follow that one.
 - Every line is followed by at least 32 cycles with ``pix_lv`` low, also at a frame end.
-- ``pix_fv`` falls no later than the fourth cycle after the last valid cycle of a frame, and stays low for at least one cycle. A line is taken as the last line of its frame when ``pix_fv`` is low four cycles after its last valid cycle.
+- ``pix_fv`` falls no later than the fourth cycle after the last valid cycle of a frame, and stays low for at least one cycle. A line is the last of its frame when ``pix_fv`` is low in any of the four cycles after its last valid cycle.
 - ``pix_ob`` is constant over a line. Optical-black lines are coded like any other line.
 
-There is no backpressure. Input is ignored while the core is in reset, while memory BIST is requested or has run (until the next core reset), and in frames that start while ``CTRL.ENABLE`` is low. Processing begins with the first frame that starts after these conditions end.
+There is no backpressure. Input is ignored while the core is in reset, while memory BIST is requested or has run (until the next core reset), and in frames whose frame start finds ``CTRL.ENABLE`` low. Processing begins with the first frame start after these conditions end.
 
 Coded output
 ------------
 
-``cod_*`` is a valid/ready stream. A word is transferred in a cycle in which ``cod_valid`` and ``cod_ready`` are both high. While ``cod_valid`` is high and ``cod_ready`` low, ``cod_data``, ``cod_eol`` and ``cod_eof`` hold their values. ``cod_valid`` is low while the core is in reset.
+``cod_*`` is a valid/ready stream. A word is transferred in a cycle in which ``cod_valid`` and ``cod_ready`` are both high. While ``cod_valid`` is high and ``cod_ready`` low, ``cod_valid``, ``cod_data``, ``cod_eol`` and ``cod_eof`` hold their values, except when the core enters reset or memory BIST. ``cod_valid`` is low while the core is in reset.
 
 Coded stream
 ~~~~~~~~~~~~
@@ -229,11 +232,11 @@ A marker word stands for lines that were dropped whole because the FIFO was full
    * - 15
      - Dropped, 1
    * - 27:16
-     - Line index of the last dropped line
+     - Line index of the last line counted
    * - 31:28
      - Type, 3
    * - 63:32
-     - Number of lines of the frame dropped whole since the previous word of the stream, saturating at 65,535
+     - Number of lines dropped whole since the last written header and not counted in an earlier marker, saturating at 65,535
    * - 127:64
      - Zero
 
@@ -250,13 +253,13 @@ Because k is at most 13, no code is longer than 32 bits, and four codes never ex
 Output FIFO overflow
 ~~~~~~~~~~~~~~~~~~~~
 
-The FIFO holds 512 words. It also keeps the position of every trailer and marker word that it holds, at most eight at a time, since ``cod_eol`` and ``cod_eof`` have no storage in the data words. ``free`` below is 512 minus the words held. While a line is open (its header written and its trailer not yet) one word is reserved for its trailer.
+The FIFO holds 512 words in its macros. Up to four more words that have been read from them wait at the output, the word on ``cod_data`` included. The FIFO also keeps the position of every trailer and marker word that it holds, at most eight at a time, since ``cod_eol`` and ``cod_eof`` have no storage in the data words. ``free`` below is 512 minus the words in the macros, and only these count towards the eight trailer and marker positions. While a line is open (its header written and its trailer not yet) one word is reserved for its trailer.
 
 - A line's header is written only if ``free`` is at least 2, fewer than eight trailer and marker words are held, and no marker is pending. Otherwise the line is dropped whole: none of its words is written.
 - A data word is written only if ``free`` minus the reserved word is at least 1. Otherwise it and every later data word of the line are dropped, and the line's trailer has Truncated set.
 - The trailer of an open line is always written, into its reserved word.
-- When a line that is dropped whole is the last of its frame, a marker is pending. It is written into the first free word, before any later header. Lines that start while it is pending belong to the next frame and are dropped whole, and they are not counted in it.
-- Each truncated or dropped line adds one to ``LOST_LINES``, sets ``STATUS.OVERFLOW`` and, if enabled, raises ``axi_irq``.
+- When a line that is dropped whole is the last of its frame, a marker is pending. It is written into the first free word, before any later header. Lines that start while it is pending are dropped whole and counted in the next marker, not in it. When one of them ends a frame, that marker is pending as soon as the first has been written, so one marker can stand for several frames. The headers' frame count shows how many.
+- Each truncated or dropped line adds one to ``LOST_LINES`` and sets ``STATUS.OVERFLOW`` 24 ``clk`` cycles after the line's last valid cycle. If enabled, ``axi_irq`` rises at the next ``axi_clk`` edge.
 - The two lines that follow a truncated or dropped line in the same frame are coded with Restart set, so that a decoder never needs a line that it did not receive in full.
 
 Processing goes on during an overflow, so every line is still coded, counted for rate control and kept in the line store.
@@ -264,19 +267,20 @@ Processing goes on during an overflow, so every line is still coded, counted for
 AXI4-Lite slave
 ---------------
 
-The slave handles one transaction at a time. ``axi_awready`` and ``axi_wready`` are high together while the slave is idle and no read is pending; a write starts when both the address and the data have been accepted, in either order. ``axi_arready`` is high while idle. When a read and a write are both presented in the same cycle, the write is served first, so a read of the same address returns the written value. ``axi_bresp`` and ``axi_rresp`` give OKAY (0), SLVERR (2) or DECERR (3). ``axi_wstrb`` selects the bytes written, in registers and in the gain table alike.
+The slave handles one transaction at a time. ``axi_awready`` and ``axi_wready`` are high together while the slave is idle and no read is pending; a write starts when both the address and the data have been accepted, in either order. ``axi_arready`` is high while idle. When a read is presented in the same cycle as a write's address or data, the write is served first, so a read of the same address returns the written value. ``axi_bresp`` and ``axi_rresp`` give OKAY (0), SLVERR (2) or DECERR (3). ``axi_wstrb`` selects the bytes written, in registers and in the gain table alike.
 
 Responses:
 
 - An unmapped or unaligned address (bits 1:0 not zero) gives DECERR. A write has no effect and a read returns zero.
-- An address on the core side (0x0100 to 0x01FF and the gain table) gives SLVERR with no effect, and a read returns zero, while the core is in reset. The gain table also answers so while memory BIST is requested or has run since the last core reset, but the core registers stay readable then, so the BIST result can be read. Configuration registers stay usable in both cases.
-- A gain-table access waits for a cycle in which the pixel pipeline does not read the table, that is a cycle with no valid pixel in the first pipeline stage. During an active line this can take up to 1,024 ``clk`` cycles, and the response follows within 8 ``clk`` cycles of the slot.
+- Any address on the core side (0x0100 to 0x01FF and the gain table), mapped or not, gives SLVERR with no effect, and a read returns zero, while the core is in reset. The core's state is taken at the ``axi_clk`` edge after the handshake (of address and data for a write). The gain table also answers so while memory BIST is requested or has run since the last core reset, but the core registers stay readable then, so the BIST result can be read. Configuration registers stay usable in both cases.
+- A gain-table access reaches the core two ``clk`` cycles after its handshake and then waits for a cycle in which the pixel pipeline does not read the table, that is a cycle with no valid pixel in the first pipeline stage. During an active line this can take up to 1,024 ``clk`` cycles, and the response follows within 8 ``clk`` cycles of the slot.
 - If the core enters reset while a gain-table access waits, the access ends with SLVERR and has no effect.
+- Every other access answers two ``axi_clk`` cycles after its handshake.
 
 Registers
 ---------
 
-Configuration registers (0x0000 to 0x00FF) are in the AXI clock domain and are cleared by the AXI reset. The core copies all of them into a shadow set at each frame start, so a write takes effect from the next frame. Core registers (0x0100 to 0x01FF) are in the core domain and are cleared by the core reset. Reserved bits read as zero and ignore writes. A write to a read-only register answers OKAY and has no effect, and a write of one to ``STATUS`` clears only bits 1:0.
+Configuration registers (0x0000 to 0x00FF) are in the AXI clock domain and are cleared by the AXI reset. The core copies them into a shadow set at each frame start, so a write takes effect from the next frame. ``CTRL.ENABLE`` is read at the frame start itself, and ``CTRL.BIST_SELFTEST`` and ``IRQ_ENABLE`` are used as they stand. Core registers (0x0100 to 0x01FF) are in the core domain and are cleared by the core reset. Reserved bits read as zero and ignore writes. A write to a read-only register answers OKAY and has no effect, and a write of one to ``STATUS`` clears only bits 1:0.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +299,7 @@ Configuration registers (0x0000 to 0x00FF) are in the AXI clock domain and are c
      - ``CTRL``
      - RW
      - 0
-     - 0 ENABLE: frames are processed. 1 GAIN_ENABLE: column gains are applied (unity gain while 0); cleared by the end of a BIST run. 2 BIST_SELFTEST: the BIST expects wrong data at one address
+     - 0 ENABLE: frames are processed. 1 GAIN_ENABLE: column gains are applied (unity gain while 0); cleared by the end of a BIST run. 2 BIST_SELFTEST: the BIST expects wrong data at one address, used as it stands, without a frame start
    * - 0x0008
      - ``IRQ_ENABLE``
      - RW
@@ -345,7 +349,7 @@ Configuration registers (0x0000 to 0x00FF) are in the AXI clock domain and are c
      - ``STATUS``
      - RO, W1C
      - 0
-     - 0 OVERFLOW (sticky), 1 RATIO_REJECTED (sticky), 2 RATIO_VALID, 3 BIST_DONE, 4 BIST_FAIL
+     - 0 OVERFLOW (sticky), 1 RATIO_REJECTED (sticky), 2 RATIO_VALID: an estimate has been accepted since the core reset, 3 BIST_DONE, 4 BIST_FAIL
    * - 0x0104
      - ``LOST_LINES``
      - RO
@@ -355,12 +359,12 @@ Configuration registers (0x0000 to 0x00FF) are in the AXI clock domain and are c
      - ``RATIO``
      - RO
      - 0
-     - 15:0 ratio in use (u5.11)
+     - 15:0 ratio in use (u5.11), 0 until the first processed frame after a core reset starts
    * - 0x010C
      - ``FRAME``
      - RO
      - 0
-     - 11:0 frames started since core reset, 14:12 step of the last line
+     - 11:0 processed frames started since core reset, 14:12 step of the line being coded, else of the last line coded
    * - 0x0110
      - ``BIST_RESULT``
      - RO
@@ -397,20 +401,20 @@ Each reset is brought into its own clock domain through a two-stage synchronizer
      - The core leaves reset 4 to 5 ``clk`` cycles later and processes from the next frame start. Column gains and offsets in the macros are kept, but offsets are reloaded (the offsets-loaded count is zero)
      - Core-side accesses work from the first ``axi_clk`` cycle after the core has left reset
    * - ``axi_rst_n`` falls
-     - A frame that starts while the AXI reset is requested or asserted loads ENABLE as 0 and is ignored. The current frame is finished
+     - A frame whose frame start comes while the AXI reset is requested or asserted loads ENABLE as 0 and is ignored. The current frame is finished
      - Ready and valid outputs fall within 3 ``axi_clk`` cycles. Configuration registers are cleared within 4 ``axi_clk`` cycles. A transaction in progress is discarded
    * - ``axi_rst_n`` rises
      - No effect until the next frame start
      - The slave accepts transfers no more than 5 ``axi_clk`` cycles later
 
-In test mode (``test_mode`` high) the synchronizers are bypassed and the reset ports act directly and asynchronously.
+In test mode (``test_mode`` high) the domain resets bypass the synchronizers and act directly and asynchronously, while the reset requests still pass them. Function with ``test_mode`` high is not specified.
 
 Memory BIST
 -----------
 
-When ``mbist_en`` rises, the core stops the pixel pipeline (the rest of the current frame is dropped, the FIFO is emptied and ``cod_valid`` stays low until the next core reset), drops every macro access for one cycle, switches all macros to their BIST ports, waits another cycle and runs March C- on every macro in parallel. ``mbist_done`` rises when the run has finished and the macros are back on their functional ports, and stays high until ``mbist_en`` falls. ``mbist_fail`` is high with ``mbist_done`` if any macro failed. ``BIST_RESULT`` keeps a fail bit for each macro, and ``STATUS.BIST_DONE`` and ``BIST_FAIL`` the summary, until the next core reset. March C- leaves every macro at zero, so the end of a run clears ``CTRL.GAIN_ENABLE``. After a BIST run the pipeline stays stopped until a core reset, and the gain table must be loaded again. With ``CTRL.BIST_SELFTEST`` set, the run expects inverted data at address 0 in the last March element and must report every macro as failed. ``cod_valid`` falls within 8 ``clk`` cycles after ``mbist_en`` rises.
+When ``mbist_en`` rises, the core stops the pixel pipeline (the rest of the current frame is dropped, the FIFO is emptied and ``cod_valid`` stays low until the next core reset), drops every macro access for one cycle, switches all macros to their BIST ports, waits another cycle and runs March C- on every macro in parallel. ``mbist_done`` rises when the run has finished and the macros are back on their functional ports, and stays high until ``mbist_en`` falls. ``mbist_fail`` is high with ``mbist_done`` if any macro failed. ``BIST_RESULT`` keeps a fail bit for each macro, and ``STATUS.BIST_DONE`` and ``BIST_FAIL`` the summary, until the next core reset. March C- leaves every macro at zero, so the end of a run clears ``CTRL.GAIN_ENABLE``. After a BIST run the pipeline stays stopped until a core reset, and the gain table must be loaded again. With ``mbist_en`` still high when the core leaves reset, a new run starts. With ``CTRL.BIST_SELFTEST`` set, the run expects inverted data at address 0 in the last March element and must report every macro as failed. ``cod_valid`` falls within 8 ``clk`` cycles after ``mbist_en`` rises.
 
-A run takes 10,240 ``clk`` cycles for March C- and a few more to enter and leave. ``mbist_en`` falling during a run, before the exit sequence has started, ends it early after the same exit sequence, without ``mbist_done``, and leaves ``BIST_RESULT`` and ``CTRL.GAIN_ENABLE`` as they were. The pipeline still stays stopped until a core reset, and the gain table must be loaded again because the run has overwritten part of it.
+A run takes 10,240 ``clk`` cycles for March C- and a few more to enter and leave. ``mbist_en`` falling during a run, before the exit sequence has started, ends it early after the same exit sequence, without ``mbist_done``, and leaves ``BIST_RESULT`` and ``CTRL.GAIN_ENABLE`` as they were. A fall after the exit sequence has started lets the run finish (results kept, ``STATUS.BIST_DONE`` set, ``CTRL.GAIN_ENABLE`` cleared) without ``mbist_done``. The pipeline still stays stopped until a core reset, and the gain table must be loaded again because the run has overwritten part of it.
 
 Requests that meet
 ------------------
@@ -424,8 +428,8 @@ Requests that meet
      - Cannot meet. The write waits for a cycle with no valid pixel in the first stage, and reads are addressed from that stage
    * - AXI read and write in the same cycle, any addresses
      - Write first, then read
-   * - AXI write to a configuration register and a frame start in the same cycle
-     - The frame takes the old value, if the write completes in the same ``clk`` cycle as the frame start, and the new value from the next frame
+   * - AXI write to a configuration register and a frame start
+     - The frame takes the new value if the write's address and data handshake is at least two ``clk`` cycles before the frame start (three for ``CTRL.ENABLE``), and the old value otherwise
    * - Core reset and a waiting gain-table access
      - SLVERR, no effect. An access already performed before the request is seen answers OKAY
    * - AXI reset and a frame start

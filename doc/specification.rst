@@ -3,7 +3,7 @@ Larch-HDRC specification
 
 Larch-HDRC takes four dual-gain pixels a cycle from the sensor receiver, removes the black level of each column, applies per-column gains, fuses high and low gain into one 12-bit log-encoded value per pixel, predicts and quantizes every pixel, and packs length-limited Golomb-Rice codes into 128-bit words for the frame writer. It is one flat block in IHP SG13G2 with fifteen SRAM macros, clocked at 100 MHz, with an AXI4-Lite control port at 50 MHz. The ports, registers and the coded stream are given in the interface description. This document gives the processing, bit-exact, and the plan of the implementation.
 
-A 4,096-pixel line takes 1,024 cycles, and with at least 32 cycles of blanking the block sustains one line every 1,056 cycles, which covers 4096 x 2176 pixels at 40 frames a second (94.0 MHz of the 100 MHz clock).
+A 4,096-pixel line takes 1,024 cycles, and with at least 32 cycles of blanking the block sustains one line every 1,056 cycles, which covers 4096 x 2176 pixels at 40 frames a second (91.9 MHz of the 100 MHz clock).
 
 Clocks, resets and modes
 ------------------------
@@ -52,7 +52,7 @@ Clocks, resets and modes
 
 The table gives the value that each test input holds while the mode runs. ``test_mode`` is static: it is set before the clocks start and held while they run, so every mode holds it by case analysis. ``scan_en`` changes only between shift pulses. It falls after the last shift pulse, at least one shift period ahead of the capture pulses, and rises after them, so the ``shift`` mode leaves it free and times its network to the scan-enable pin (``SCE``) of every scan flop and clock gate at the 40 ns shift clock, with a 10 ns input budget, and the other modes hold it at 0. ``mbist_en`` enters one register in the BIST sequencer and may rise while the pipeline runs, so the ``func`` mode times it as a ``clk`` input with the 5 ns budget of the test pins, and the ``mbist`` mode holds it at 1.
 
-Each reset port enters a two-flop synchronizer in its own domain (``hdrc_reset_sync``), whose output is the domain's reset request. The request blocks the crossings into and out of the domain at once, and the domain's own reset is asserted from a flop two cycles later, so neither domain ever sees an untimed change from the other. This is why both clocks must run during a reset. The interface description, section Resets, gives what each reset does at the ports. In test mode each synchronizer is bypassed and the flops take the port directly, so the tester controls reset.
+Each reset port enters a two-flop synchronizer in its own domain (``hdrc_reset_sync``), whose output is the domain's reset request. The request blocks the crossings into and out of the domain at once, and the domain's own reset is asserted from a flop two cycles later, so neither domain ever sees an untimed change from the other. This is why both clocks must run during a reset. The interface description, section Resets, gives what each reset does at the ports. In test mode the domain resets bypass the synchronizers and act directly and asynchronously, while the reset requests still pass them. Function with ``test_mode`` high is not specified.
 
 Pipeline
 --------
@@ -105,7 +105,7 @@ Every stage carries a valid bit, the column group, and the line's flags (OB, res
 Processing
 ----------
 
-All arithmetic below is on unsigned integers unless marked signed. ``>>`` is a shift towards minus infinity, ``clamp(x, a, b)`` limits x to the range a to b, and ``bitlength(x)`` is the number of bits of x without leading zeros (0 for x = 0). Every configuration value is the shadow copy loaded at the frame start. Lane L at column group g holds column c = 4g + L, with the high-gain sample ``sh`` and the low-gain sample ``sl``.
+All arithmetic below is on unsigned integers unless marked signed. ``>>`` is a shift towards minus infinity, ``clamp(x, a, b)`` limits x to the range a to b, and ``bitlength(x)`` is the number of bits of x without leading zeros (0 for x = 0). Every configuration value is the shadow copy loaded at the frame start (interface description, section Pixel input). Frames below are processed frames. A frame that is ignored is neither the previous nor the next frame. Lane L at column group g holds column c = 4g + L, with the high-gain sample ``sh`` and the low-gain sample ``sl``.
 
 Black level
 ~~~~~~~~~~~
