@@ -90,3 +90,8 @@ The load of the machine is not what decides mutant 33. Every run since r17b has 
      - survivor, ``83.333 % (at least 85)``
 
 The form follows from how sign-off writes the model, which changes from run to run on the same inputs, so ``make test``, CI and a full sign-off each reach the bar about half the time. That last run had the machine to itself, which rules out load as the cause. This is a fault of the command and stands in ``signoff/pending`` under ``larch_hdrc:mutants:all`` with a reason that starts with ``tool:``. Sign-off prints a note and fails nothing when a ``tool:`` row's item passes (seen with a probe row on the design check), so the row holds in both cases. No test can take the place of the proof, because mutant 33 changes no output, and no own check stands in.
+
+Receiver frame start
+--------------------
+
+With the receiver of commit 7e2599f and the ``frame_boundary`` run, the draw over all modules is the same 30 as before (25 caught, 4 proved equivalent, survivors 3, 29, 30, 31 and 33, where 31 is now ``hdrc_rx.sv:65``), and mutant 33's proof was cut off again (``make test`` at ``-j 4`` beside a flow run, 83.3%). The draw in control logic took in the receiver's new ``settled`` (mutant 93, caught by ``fullscale``) and has one new survivor, mutant 97 (``hdrc_ratio.sv:214``), which sets the divider's step count to 16 instead of leaving it at 0 when the quotient is finished. The count is read only while the divider is busy, and every divide loads it with 16 at its start, so the mutant changes no output and no bench run can catch it. The control bar passes.
