@@ -219,9 +219,11 @@ foreach {layer adjustment} $layer_adjustment {
 }
 global_route -start_incremental
 
-# In the first of these rounds, the carry chains of the ratio unit's frame sums, spread along the
-# band by the placement step, are drawn together: each cell of the fan-in of the named registers goes to the mean place of
-# the cells that it connects to, with the registers where they are.
+# In the first of these rounds, the carry chains of the ratio unit's frame sums and the divider's
+# overflow comparison, spread along the band by the placement step, are drawn together: each cell
+# of the fan-in of the named registers goes to the mean place of the cells that it connects to,
+# with the registers where they are. In run r25 the comparison ran over 550 um and stayed at
+# -0.615 ns. Drawing the remainder's fan-in in as well (r25b) left the router at 340 violations.
 set flops {}
 foreach inst [expr {[info exists ::env(ECO_COMPACT)] ? [$block getInsts] : {}}] {
   foreach pattern $compact_registers {

@@ -166,7 +166,7 @@ set steer_buffer sg13g2_buf_4
 set steer_clearance 20.0
 # registers whose fan-in the last round draws together, and its sizing: setup slack at slow that
 # a path must reach on the extraction, leaving room for the nets that are routed again
-set compact_registers {u_ratio.lg_high* u_ratio.lg_full* u_ratio.hg_high* u_ratio.hg_full*}
+set compact_registers {u_ratio.lg_high* u_ratio.lg_full* u_ratio.hg_high* u_ratio.hg_full* u_ratio.overflow*}
 set size_target 0.25
 set size_steps 3000
 
