@@ -6,11 +6,13 @@ Larch-HDRC is the dual-gain HDR fusion and raw compression block of a cinema cam
 
 ## Status
 
-**Release 1.0** is commit dd631ab. Run r24 built it with `make signoff` from a clean clone with an empty build folder, and sign-off gives **SIGNOFF PASS** in every mode and corner, with `--release` too ([runs/r24_release.rst](runs/r24_release.rst)). The layout is run r23b's, which it repeats exactly ([runs/r23_scan_enable.rst](runs/r23_scan_enable.rst)). The project's own checks pass on it, except current density on the Metal1 rails in sign-off's current file, for which the rail check stands in.
+The main branch holds a mended receiver (commit 7e2599f): a frame now ends whenever `pix_fv` is low in any of the four cycles after a line, and a frame start waits until 32 cycles after the last valid cycle. Run r25c lays it out from synthesis with the committed scripts, and it is **not signed off**. Sign-off on r25c fails on setup by 0.0009 ns at one endpoint in the ratio divider and on the slew of one FIFO macro address pin, both listed in `signoff/pending` ([runs/r25_frame_start.rst](runs/r25_frame_start.rst)).
+
+**Release 1.0**, commit dd631ab with the earlier receiver, is the last signed-off design. Run r24 built it with `make signoff` from a clean clone, and sign-off gives **SIGNOFF PASS** in every mode and corner, with `--release` too ([runs/r24_release.rst](runs/r24_release.rst)). Its layout is run r23b's ([runs/r23_scan_enable.rst](runs/r23_scan_enable.rst)).
 
 ## Targets
 
-Figures marked sign-off come from `signoff run signoff/larch_hdrc.toml -j 10 --record` on run r23b, one invocation of every check, as written to `runs/signoff.csv`. The rest come from the project's checks on the same layout and sign-off's extraction.
+The table gives release 1.0's figures. Those marked sign-off come from `signoff run signoff/larch_hdrc.toml -j 10 --record` on run r23b, one invocation of every check, as written to `runs/signoff.csv`. The rest come from the project's checks on the same layout and sign-off's extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -72,5 +74,5 @@ CI runs `.ci/run`, which calls `make model`, `make test` and `make ci-flow`. On 
 | `flow/` | Tcl flow, one script a stage, driven by `flow/flow.mk` |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration and the locked limits |
-| `views/` | Committed hand-off views (abstract LEF, Liberty models) and the grid report, generated from run r23b |
+| `views/` | Committed hand-off views (abstract LEF, Liberty models) of run r25c, and the grid report of run r23b |
 | `runs/` | Run table, run records, pictures, and `signoff.csv`, the main sign-off figures as written by `signoff run --record` |
