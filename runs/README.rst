@@ -406,6 +406,36 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 0 router violations; sign-off: routing, DRC (main rules) and LVS clean
      - 1,200,086 (routed)
      - 54,672
+   * - :doc:`r25 <r25_frame_start>`
+     - 7e2599f, receiver frame start
+     - synthesis to GDS in one pass of the committed scripts (commit 136504a)
+     - -0.615 (route, extracted)
+     - -0.63
+     - +0.028 (route, extracted)
+     - 66
+     - 0 router violations
+     - 
+     - 
+   * - :doc:`r25b <r25_frame_start>`
+     - 7e2599f
+     - r25's third round, then the last round with the overflow flag's and the remainder's fan-in drawn together; stopped in its routing
+     - 
+     - 
+     - 
+     - 66
+     - stopped at 344 router violations
+     - 
+     - 
+   * - :doc:`r25c <r25_frame_start>`
+     - 7e2599f
+     - r25's third round, then the last rounds with the overflow flag's fan-in drawn together (commit ca07375) to GDS; hand-off views; whole sign-off in one invocation with ``--record``: SIGNOFF FAIL (slack, clocks, electrical)
+     - -0.0009 (sign-off)
+     - -0.0009 (sign-off)
+     - +0.028 (sign-off)
+     - 66
+     - 0 router violations; sign-off: routing, DRC (main rules) and LVS clean
+     - 1,202,379 (routed)
+     - 54,462
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
 

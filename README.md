@@ -6,7 +6,7 @@ Larch-HDRC is the dual-gain HDR fusion and raw compression block of a cinema cam
 
 ## Status
 
-The main branch holds a mended receiver (commit 7e2599f): a frame now ends whenever `pix_fv` is low in any of the four cycles after a line, and a frame start waits until 32 cycles after the last valid cycle. Run r25c lays it out from synthesis with the committed scripts, and it is **not signed off**. Sign-off on r25c fails on setup by 0.0009 ns at one endpoint in the ratio divider and on the slew of one FIFO macro address pin, both listed in `signoff/pending` ([runs/r25_frame_start.rst](runs/r25_frame_start.rst)).
+The main branch holds a mended receiver (commit 7e2599f): a frame now ends whenever `pix_fv` is low in any of the four cycles after a line, and a frame start waits until 32 cycles after the last valid cycle. Run r25c lays it out from synthesis with the committed scripts, and it is **not signed off**. Sign-off on r25c fails on setup by 0.0009 ns at one endpoint in the ratio divider, on the slew of one FIFO macro address pin and on port-register skew (0.73 ns against 0.5), all listed in `signoff/pending`. Hold, routing, DRC, LVS and IR drop pass there ([runs/r25_frame_start.rst](runs/r25_frame_start.rst)).
 
 **Release 1.0**, commit dd631ab with the earlier receiver, is the last signed-off design. Run r24 built it with `make signoff` from a clean clone, and sign-off gives **SIGNOFF PASS** in every mode and corner, with `--release` too ([runs/r24_release.rst](runs/r24_release.rst)). Its layout is run r23b's ([runs/r23_scan_enable.rst](runs/r23_scan_enable.rst)).
 
