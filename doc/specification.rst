@@ -359,11 +359,11 @@ Current density is judged at 1.25 times peak power against 70% of each layer's `
 
 Flops that serve a single macro (its read captures, and address and write registers that no other macro shares) are held at that macro's pins during global placement, in the channel or band row under it. Partial blockages over the macro field (10% density) and the north strip (20%) keep the rest of the logic in the south band, so that only macro data and the AXI, test and clock nets cross the field. The placer split the ratio unit between the band and the north strip, with the upper halves of the divider's registers and much of its subtract and select logic in the north, so that one wire of the remainder update crossed the field twice (1.65 ns in run r17b). After global placement, each of the unit's registers and each cell in their fan-in that lies above the band (641 cells) is moved to the mean place of the cells that it connects to, inside the band, and legalization puts it on a row nearby.
 
-The macros take ``clk`` from a branch of their own: a buffer at the clock pin, repeaters along the north strip to each macro column, and a repeater in the channel under every macro. The branch is delayed at its root until its lead over the capture flops is within 0.08 ns of 1.2 ns, since every address and write path to a macro loses whatever lead there is. The register tree starts with a trunk of repeaters from the clock pin down to the top of the column beside the gap under the pin, and one wire down that gap to a root buffer at the top of the south band. The registers in the band hang on that root and the registers above the band on a second root on the trunk's first net, where the tree builder balances the two, so that no branch of the band's tree crosses the macro field. The trees are built with sink clusters of at most eight flops, for the library's fanout limit, with the buffers kept off the macros. Leaf buffers that clock their flops more than 0.08 ns ahead of the 90th percentile of register arrivals at the slow corner then get ``sg13g2_buf_2`` repeaters in front of them, round by round, so that the early end of the tree is lifted to the late end. The ``axi_clk`` tree is delayed at its root until its mean arrival meets that of ``clk``.
+The macros take ``clk`` from a branch of their own: a buffer at the clock pin, repeaters along the north strip to each macro column, and a repeater in the channel under every macro. The branch is delayed at its root until its lead over the capture flops is within 0.08 ns of 1.2 ns, since every address and write path to a macro loses whatever lead there is. The register tree starts with a trunk of repeaters from the clock pin down to the top of the column beside the gap under the pin, and one wire down that gap to a root buffer at the top of the south band. The registers in the band hang on that root and the registers above the band on a second root on the trunk's first net, where the tree builder balances the two, so that no branch of the band's tree crosses the macro field. The trees are built with sink clusters of at most eight flops, for the library's fanout limit, with the buffers kept off the macros. A tree buffer whose driver and loads all lie in the band, but which the tree builder put over the macro field, is moved back to the mean place of its pins, because legalization puts it in a channel between macros and its nets are then routed round the column (in run r25 one such net ran over 2.9 mm and made its registers late by up to 0.73 ns at sign-off). Leaf buffers that clock their flops more than 0.08 ns ahead of the 90th percentile of register arrivals at the slow corner then get ``sg13g2_buf_2`` repeaters in front of them, round by round, so that the early end of the tree is lifted to the late end. The ``axi_clk`` tree is delayed at its root until its mean arrival meets that of ``clk``.
 
 The routed tree is corrected on the extraction of its wires before any repair of the data paths, because a tree balanced on placement estimates comes out with a different spread once routed. A clock gate whose output slew at slow exceeds 1.5 ns (the offset filter's write gate, which drives a 900 um wire to its tree) gets a delay cell and a strong buffer beside it. Clock buffers with more than eight loads drive them through new buffers, one at the centre of each group of at most eight. Leaf nets whose registers see more than 0.16 ns of clock slew at slow are split in two by location. Leaves whose port registers see the clock more than 0.4 ns before the mean register arrival get repeaters in front of them, until they are within 0.3 ns, and never so many that another register of the leaf passes 0.3 ns after it. Port registers are those of every mode, so the registers that ``rst_n`` reaches through the test-mode bypass in scan capture count too. Slew, load, setup and hold are then repaired on the extraction of the corrected tree, and twice more, each round on the extraction of the round before, because a round times the nets that it makes on placement estimates, which do not see the detour round a macro column. Each round reads the constraints again over the extraction, since the port budgets count from the mean clock arrival that the timer has when they are read. The third round also puts a ``sg13g2_dlygate4sd1_1`` in front of each endpoint that the extraction puts within 0.05 ns of a hold miss and whose net the repairs left alone, where setup has 1 ns to spare, because repair times the nets that it changes on estimates and can count such an endpoint as mended. In the same way, each net that the extraction puts over the slew or load limit and that the repairs left alone gets a ``sg13g2_buf_8`` at its driver, because repair judges the split that it would make on placement estimates, by which such a net is within its limits (run r20's last round found 196 slew and 129 load violations and inserted one buffer). In every step only new and resized cells are legalized, and only the nets on them are routed again.
 
-A last round works on the third round's extraction alone, without placement estimates, and makes its edits inside the incremental global route, so that the route knows every net that they make. The nets that a repair round makes are otherwise routed after a full global route with congestion allowed, which in run r20b put two line-store nets onto Metal4 over line macro 1 under a mid-height pad and sent the BIST enable of line macros 1 and 2 along 5.4 mm of wire. A connection from a driver to a load that would pass under a landing pad over a macro, where only TopMetal1 crosses the macro and the pad closes it, is taken round by two ``sg13g2_buf_4`` repeaters 24 um beyond the pad's nearer edge, one at each end. This is done for the nets that the router left with violations and for the pins over a slew or load limit. A macro input that is still over its slew limit gets a ``sg13g2_buf_8`` beside it, and any other pin over a limit gets one at its driver. A clock leaf with a register above 0.16 ns of slew at slow hands the far half of its loads to a copy of the leaf buffer on the same input, which keeps the number of stages to those registers. The combinational fan-in of the ratio unit's frame-sum registers (``lg_high``, ``lg_full``, ``hg_high`` and ``hg_full``) is drawn together, each cell to the mean place of the cells that it connects to, with the registers where they are, because the placement step spreads these 20-stage carry chains along the band. Cells on paths with less than 0.25 ns of setup slack at slow are then sized up one drive step at a time, the largest stage delay first, and a step that gains nothing, or that takes hold at fast below its margin, is undone. The round runs twice, the second time on the extraction of the first and without drawing the chains together, to mend what the first one's routing leaves. In the second pass the driver of each pin within about 3% of its slew or load limit is sized up one step, where hold at fast keeps its margin. These pins are found on a copy of the slow extraction with 3% more wire capacitance, because sign-off's extraction can read slightly more than the flow's. A buffer would take away the delay of the driver's long wire, which holds some paths from the line store's capture flops, and its new net has no extraction to time hold on.
+A last round works on the third round's extraction alone, without placement estimates, and makes its edits inside the incremental global route, so that the route knows every net that they make. The nets that a repair round makes are otherwise routed after a full global route with congestion allowed, which in run r20b put two line-store nets onto Metal4 over line macro 1 under a mid-height pad and sent the BIST enable of line macros 1 and 2 along 5.4 mm of wire. A connection from a driver to a load that would pass under a landing pad over a macro, where only TopMetal1 crosses the macro and the pad closes it, is taken round by two ``sg13g2_buf_4`` repeaters 24 um beyond the pad's nearer edge, one at each end. This is done for the nets that the router left with violations and for the pins over a slew or load limit. A macro input that is still over its slew limit gets a ``sg13g2_buf_8`` beside it, and any other pin over a limit gets one at its driver. A clock leaf with a register above 0.16 ns of slew at slow hands the far half of its loads to a copy of the leaf buffer on the same input, which keeps the number of stages to those registers. The combinational fan-in of the ratio unit's frame-sum registers (``lg_high``, ``lg_full``, ``hg_high`` and ``hg_full``) and of the divider's ``overflow`` flag is drawn together, each cell to the mean place of the cells that it connects to, with the registers where they are, because the placement step spreads these 20-stage carry chains and the overflow comparison along the band. Cells on paths with less than 0.25 ns of setup slack at slow are then sized up one drive step at a time, the largest stage delay first, and a step that gains nothing, or that takes hold at fast below its margin, is undone. The round runs twice, the second time on the extraction of the first and without drawing the chains together, to mend what the first one's routing leaves. In the second pass the driver of each pin within about 10% of its slew or load limit is sized up one step, where hold at fast keeps its margin. These pins are found on a copy of the slow extraction with 10% more wire capacitance, because the pass's own routing changes the coupling of nets beside the ones that it routes (in run r25c a FIFO address net gained 10% and went over its slew limit). A buffer would take away the delay of the driver's long wire, which holds some paths from the line store's capture flops, and its new net has no extraction to time hold on.
 
 Budgets
 -------

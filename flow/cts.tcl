@@ -129,6 +129,34 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $cts_buffers \
   -distance_between_buffers $cts_buf_distance -apply_ndr none -obstruction_aware
 set_propagated_clock [all_clocks]
 
+# A tree buffer whose driver and loads are all in the band can still be put over the macro field,
+# where it is legalized into a channel and routed round the macros. In run r25 a first-level
+# buffer went 520 um north into the channel between line macros 0 and 1, its net was routed over
+# 2.9 mm with 0.8 ns of slew, and its registers came up to 0.73 ns after the mean arrival at
+# sign-off, past the port-skew bar. Such buffers go back to the mean place of their pins.
+set returned 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  if {[to_um [lindex [$inst getLocation] 1]] <= $band_top} continue
+  set points {}
+  foreach term [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm X] getNet] getITerms]] {
+    if {[$term getInst] ne $inst} {
+      lappend points [[$term getInst] getLocation]
+    }
+  }
+  set ys [lmap point $points {to_um [lindex $point 1]}]
+  if {[tcl::mathfunc::max {*}$ys] > $band_top} continue
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  puts [format "band tree: %s from y %.1f to %.1f %.1f um" [$inst getName] [to_um [lindex [$inst getLocation] 1]] \
+    [to_um $x] [to_um $y]]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  incr returned
+}
+if {$returned > 0} {
+  detailed_placement
+}
+
 # The tree left up to 1 ns of wire delay on single long leaf wires, which clocked the pixel input
 # flops at the south edge 0.65 ns after the mean (run r3), so long clock wires get repeaters.
 estimate_parasitics -placement

@@ -86,9 +86,12 @@ $(FLOW_BUILD)/5_7_eco.odb: private export ECO_COMPACT = 1
 $(FLOW_BUILD)/5_7_eco.odb: $(FLOW_BUILD)/5_6_eco.odb $(FLOW_BUILD)/5_6_eco.spef flow/eco_final.tcl
 	$(call run_openroad,flow/eco_final.tcl,5_7_eco)
 
+# The second pass's routing still moves wires beside nets that it leaves alone: in run r25c the
+# address net of a FIFO macro gained 10% of capacitance and went 5% over its slew limit, so the
+# pass sizes up the drivers of pins within 10% of a limit.
 $(FLOW_BUILD)/5_8_eco.odb: export ECO_INPUT = 5_7_eco
 $(FLOW_BUILD)/5_8_eco.odb: export ECO_STAGE = 5_8_eco
-$(FLOW_BUILD)/5_8_eco.odb: private export ECO_ELECTRICAL_MARGIN = 3
+$(FLOW_BUILD)/5_8_eco.odb: private export ECO_ELECTRICAL_MARGIN = 10
 $(FLOW_BUILD)/5_8_eco.odb: $(FLOW_BUILD)/5_7_eco.odb $(FLOW_BUILD)/5_7_eco.spef flow/eco_final.tcl
 	$(call run_openroad,flow/eco_final.tcl,5_8_eco)
 
