@@ -284,11 +284,18 @@ puts "$stage: [dict size $near_drivers] drivers of pins near a limit, $stepped s
 set tried [dict create]
 set settled [dict create]
 set resized 0
+# The third pass also takes the recovery checks of rst_n, which the test-mode bypass takes
+# straight to the reset pins in scan capture: in run r26 they came to -0.001 ns through a
+# sg13g2_buf_1 that drove 55 fF at 1.1 ns.
+set size_groups {clk axi_clk}
+if {[info exists ::env(ECO_RECOVERY)]} {
+  lappend size_groups asynchronous
+}
 for {set step 0} {$step < $size_steps} {incr step} {
   # a path end lasts only until the next search, so the worst endpoint is kept by its pin
   set endpoint_pin ""
   set slack 0.0
-  foreach group {clk axi_clk} {
+  foreach group $size_groups {
     foreach candidate [find_timing_paths -path_delay max -corner slow -path_group $group -group_path_count 100 \
                          -endpoint_path_count 1 -slack_max $size_target] {
       if {[dict exists $settled [get_full_name [$candidate pin]]]} continue
@@ -340,6 +347,59 @@ for {set step 0} {$step < $size_steps} {incr step} {
   }
 }
 puts "$stage: $resized cells sized up, setup wns [format %.3f [sta::worst_slack -max -corner slow]] ns on the extraction"
+
+# In the second pass, a register whose endpoint sizing leaves below the skew target sees its
+# clock later, through repeaters in front of its clock pin alone. In run r26 the divider's
+# subtraction from divisor bit 1 to remainder bit 37 ran 650 um east along the unit and back and
+# stayed at -0.084 ns with no cell left to size, while that register had 0.37 ns of hold slack at
+# fast and 5.5 ns of setup slack on its own paths. A repeater is undone when it gains nothing,
+# takes hold below its margin, leaves the register's own paths below the target or brings the
+# register more than port_skew_target after the mean clock arrival.
+set skewed 0
+if {[info exists ::env(ECO_USEFUL_SKEW)]} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_full_name [get_property $pin clocks]] eq "clk"} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  set mean [expr {$total / $count}]
+  dict for {endpoint unused} $settled {
+    set endpoint_pin [get_pins $endpoint]
+    set flop [[sta::sta_to_db_pin $endpoint_pin] getInst]
+    set clock_term [$flop findITerm CLK]
+    if {$clock_term eq "NULL"} continue
+    set clock_pin [get_pins [$flop getName]/CLK]
+    for {set step 0} {$step < $useful_skew_steps} {incr step} {
+      set slack [get_property $endpoint_pin slack_max]
+      if {$slack >= $useful_skew_target} break
+      set net [$clock_term getNet]
+      lassign [$flop getLocation] x y
+      set name skew_${stage}_$skewed
+      set output [new_buffer $name $skew_buffer $net [expr {$x - [um 2.0] * ($step + 1)}] $y CLOCK]
+      $clock_term disconnect
+      $clock_term connect $output
+      set launch [lindex [find_timing_paths -path_delay max -corner slow -from $clock_pin] 0]
+      set launch_slack [expr {$launch eq "" ? 1e9 : [$launch slack] * 1e9}]
+      set hold [sta::worst_slack -min -corner fast]
+      if {[get_property $endpoint_pin slack_max] - $slack < 0.001 || $launch_slack < $useful_skew_target ||
+          $hold < $eco_hold_margin && $hold < $hold_before ||
+          [get_property $clock_pin arrival_max_rise] - $mean > $port_skew_target} {
+        $clock_term disconnect
+        $clock_term connect $net
+        set inst [$block findInst $name]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        break
+      }
+      incr skewed
+    }
+    puts [format "$stage: %s at %.3f ns after %d clock repeaters" $endpoint [get_property $endpoint_pin slack_max] $step]
+  }
+}
+puts "$stage: $skewed clock repeaters for useful skew"
 
 # the edits, inside the incremental route, so that it routes the nets they make
 set index 0

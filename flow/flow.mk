@@ -92,14 +92,26 @@ $(FLOW_BUILD)/5_7_eco.odb: $(FLOW_BUILD)/5_6_eco.odb $(FLOW_BUILD)/5_6_eco.spef 
 $(FLOW_BUILD)/5_8_eco.odb: export ECO_INPUT = 5_7_eco
 $(FLOW_BUILD)/5_8_eco.odb: export ECO_STAGE = 5_8_eco
 $(FLOW_BUILD)/5_8_eco.odb: private export ECO_ELECTRICAL_MARGIN = 10
+$(FLOW_BUILD)/5_8_eco.odb: private export ECO_USEFUL_SKEW = 1
 $(FLOW_BUILD)/5_8_eco.odb: $(FLOW_BUILD)/5_7_eco.odb $(FLOW_BUILD)/5_7_eco.spef flow/eco_final.tcl
 	$(call run_openroad,flow/eco_final.tcl,5_8_eco)
 
-$(FLOW_BUILD)/5_8_eco_extracted.rpt: export REPORT_STAGE = 5_8_eco
-$(FLOW_BUILD)/5_8_eco_extracted.rpt: $(FLOW_BUILD)/5_8_eco.spef flow/route_report.tcl
-	$(call run_openroad,flow/route_report.tcl,5_8_eco_extracted)
+# A third pass takes what the second one's routing pushed over a limit, without sizing for margin,
+# which routes so many nets again that their neighbours move: in run r26 the second pass left one
+# macro data pin 5% over its slew limit, its net 17% up in capacitance. It also sizes the
+# recovery paths of rst_n.
+$(FLOW_BUILD)/5_9_eco.odb: export ECO_INPUT = 5_8_eco
+$(FLOW_BUILD)/5_9_eco.odb: export ECO_STAGE = 5_9_eco
+$(FLOW_BUILD)/5_9_eco.odb: private export ECO_RECOVERY = 1
+$(FLOW_BUILD)/5_9_eco.odb: private export ECO_USEFUL_SKEW = 1
+$(FLOW_BUILD)/5_9_eco.odb: $(FLOW_BUILD)/5_8_eco.odb $(FLOW_BUILD)/5_8_eco.spef flow/eco_final.tcl
+	$(call run_openroad,flow/eco_final.tcl,5_9_eco)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_8_eco.odb $(FLOW_BUILD)/5_8_eco_extracted.rpt flow/finish.tcl
+$(FLOW_BUILD)/5_9_eco_extracted.rpt: export REPORT_STAGE = 5_9_eco
+$(FLOW_BUILD)/5_9_eco_extracted.rpt: $(FLOW_BUILD)/5_9_eco.spef flow/route_report.tcl
+	$(call run_openroad,flow/route_report.tcl,5_9_eco_extracted)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_9_eco.odb $(FLOW_BUILD)/5_9_eco_extracted.rpt flow/finish.tcl
 	$(call run_openroad,flow/finish.tcl,6_final)
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/stream.py
@@ -135,8 +147,8 @@ place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 global-route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_route.odb
-eco: $(FLOW_BUILD)/5_8_eco.odb
-route-report: $(FLOW_BUILD)/5_8_eco_extracted.rpt
+eco: $(FLOW_BUILD)/5_9_eco.odb
+route-report: $(FLOW_BUILD)/5_9_eco_extracted.rpt
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 

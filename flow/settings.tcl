@@ -169,6 +169,10 @@ set steer_clearance 20.0
 set compact_registers {u_ratio.lg_high* u_ratio.lg_full* u_ratio.hg_high* u_ratio.hg_full* u_ratio.overflow*}
 set size_target 0.25
 set size_steps 3000
+# useful skew for endpoints that sizing leaves short: setup slack to reach, and the most repeaters
+# in front of one register's clock pin
+set useful_skew_target 0.05
+set useful_skew_steps 3
 
 # finishing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
