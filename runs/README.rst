@@ -436,7 +436,27 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 0 router violations; sign-off: routing, DRC (main rules) and LVS clean
      - 1,202,379 (routed)
      - 54,462
+   * - :doc:`r26 <r26_band_tree>`
+     - 7e2599f
+     - r25's placement, then the tree step with band tree buffers returned to the band (commit 9854d59) to GDS; sign-off ``--only clocks,electrical``: clocks pass, one macro pin's slew fails
+     - -0.080 (route, extracted)
+     - -0.08
+     - +0.040 (route, extracted)
+     - 51
+     - 0 router violations
+     - 
+     - 
+   * - :doc:`r26b <r26_band_tree>`
+     - 7e2599f
+     - r26's first last-round pass, then the second pass with useful skew and a third pass to GDS; hand-off views; whole sign-off in one invocation with ``--record``: SIGNOFF OPEN (mutants, under its ``tool:`` row)
+     - +0.041 (sign-off)
+     - 0
+     - +0.040 (sign-off)
+     - 51
+     - 0 router violations; sign-off: routing, DRC (main rules) and LVS clean
+     - 1,196,174 (routed)
+     - 54,462
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
 
-Verification runs are recorded in :doc:`m1 <m1_mutants>` (mutants and coverage). The layout picture ``layout.png`` is of run r23b.
+Verification runs are recorded in :doc:`m1 <m1_mutants>` (mutants and coverage). The layout picture ``layout.png`` is of run r26b.

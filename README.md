@@ -2,40 +2,41 @@
 
 Larch-HDRC is the dual-gain HDR fusion and raw compression block of a cinema camera sensor-interface chip. It takes four dual-gain pixels a cycle from the sensor receiver, removes the black level of each column, applies per-column gains, fuses high and low gain into one 12-bit log-encoded value per pixel, predicts and quantizes every pixel, and packs length-limited Golomb-Rice codes into 128-bit words for the frame writer. It is one flat block in IHP SG13G2 with fifteen SRAM macros, a 100 MHz core clock and an AXI4-Lite control port at 50 MHz.
 
-![Routed design, run r23b: the pipeline in the south band, Metal5 in red, TopMetal1 in blue](runs/layout.png)
+![Routed design, run r26b: the pipeline in the south band, Metal5 in red, TopMetal1 in blue](runs/layout.png)
 
 ## Status
 
-The main branch holds a mended receiver (commit 7e2599f): a frame now ends whenever `pix_fv` is low in any of the four cycles after a line, and a frame start waits until 32 cycles after the last valid cycle. Run r25c lays it out from synthesis with the committed scripts, and it is **not signed off**. Sign-off on r25c fails on setup by 0.0009 ns at one endpoint in the ratio divider, on the slew of one FIFO macro address pin and on port-register skew (0.73 ns against 0.5), all listed in `signoff/pending`. Hold, routing, DRC, LVS and IR drop pass there ([runs/r25_frame_start.rst](runs/r25_frame_start.rst)).
+The main branch holds a mended receiver (commit 7e2599f): a frame now ends whenever `pix_fv` is low in any of the four cycles after a line, and a frame start waits until 32 cycles after the last valid cycle. Run r26b lays it out with the committed scripts, and it is **not signed off**. Sign-off on r26b gives SIGNOFF OPEN: every check passes in every mode and corner except the mutants bar, which stands under its `tool:` row ([runs/r26_band_tree.rst](runs/r26_band_tree.rst)). Of the project's own checks, the clock report misses the macro clock lead at two FIFO macros (0.437 and 0.771 ns against 0.8), listed in `signoff/pending`. `make signoff` has not been run on a clean clone of the current main.
 
-**Release 1.0**, commit dd631ab with the earlier receiver, is the last signed-off design. Run r24 built it with `make signoff` from a clean clone, and sign-off gives **SIGNOFF PASS** in every mode and corner, with `--release` too ([runs/r24_release.rst](runs/r24_release.rst)). Its layout is run r23b's ([runs/r23_scan_enable.rst](runs/r23_scan_enable.rst)).
+**Release 1.0**, commit dd631ab with the earlier receiver, is the last signed-off design. Run r24 built it with `make signoff` from a clean clone, and sign-off gives **SIGNOFF PASS** in every mode and corner, with `--release` too ([runs/r24_release.rst](runs/r24_release.rst)).
 
 ## Targets
 
-The table gives release 1.0's figures. Those marked sign-off come from `signoff run signoff/larch_hdrc.toml -j 10 --record` on run r23b, one invocation of every check, as written to `runs/signoff.csv`. The rest come from the project's checks on the same layout and sign-off's extraction.
+The table gives run r26b's figures. Those marked sign-off come from `signoff run signoff/larch_hdrc.toml -j 10 --record` on r26b, one invocation of every check, as written to `runs/signoff.csv`. The rest come from the project's checks on the same layout and sign-off's extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at slow 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 in every mode | +0.011 ns (sign-off; recovery of `rst_n` in capture), +0.248 ns on the worst data path in `func` | r23b |
-| Hold at slow and fast, 50 ps uncertainty | slack >= 0 in every mode | +0.036 ns at fast (sign-off) | r23b |
-| Scan enable, shift at 40 ns | timed, slack >= 0 | setup +21.3 ns, hold +1.18 ns slow and +0.47 ns fast from `scan_en` (`make scan-enable-report`) | r23b |
-| Port registers near the mean clock arrival | 0.5 ns (1.2 ns in shift) | 0.440 ns in capture, 0.544 ns in shift (sign-off) | r23b |
-| Macro clock ahead of its capture flops | >= 0.8 ns after OCV | 0.832 ns at FIFO macro 1 (`make clock-report`) | r23b |
-| Register clock skew | <= 1.0 ns | 0.996 ns on `clk`, 0.092 ns on `axi_clk` at slow (`make clock-report`) | r23b |
-| Sustained line rate, peak workload | <= 1,056 cycles a line | 1,056 (`FIGURE line_cycles`, sign-off) | r23b |
+| Setup at slow 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 in every mode | +0.041 ns (sign-off; the ratio divider's remainder in `func`, `capture` and `mbist`), recovery of `rst_n` in capture +0.244 ns | r26b |
+| Hold at slow and fast, 50 ps uncertainty | slack >= 0 in every mode | +0.040 ns at fast (sign-off) | r26b |
+| Scan enable, shift at 40 ns | timed, slack >= 0 | setup +23.0 ns, hold +1.03 ns slow and +0.30 ns fast from `scan_en` (`make scan-enable-report`) | r26b |
+| Port registers near the mean clock arrival | 0.5 ns (1.2 ns in shift) | 0.484 ns in capture, 0.480 ns in func and mbist, 0.527 ns in shift (sign-off) | r26b |
+| Macro clock ahead of its capture flops | >= 0.8 ns after OCV | **0.437 ns at FIFO macro 0, 0.771 ns at FIFO macro 1, missed**; 0.94 ns or more at every other macro (`make clock-report`) | r26b |
+| Register clock skew | <= 1.0 ns | 0.873 ns on `clk`, 0.362 ns on `axi_clk` at slow (`make clock-report`) | r26b |
+| Sustained line rate, peak workload | <= 1,056 cycles a line | 1,056 (`FIGURE line_cycles`, sign-off) | r26b |
 | Rate turnaround | <= 24 cycles | asserted in the RTL in every bench run | bench |
-| Logic cells | about 31,000 (planned 62,000 in the limits) | 54,672 at `COEF_WIDTH` 10 (sign-off; the specification's Size section says why) | r23b |
-| Outline | die <= 8,405,600 um2, about 2:1, 53% | 8,405,578 um2, 2.00:1, 53.9% (sign-off) | r23b |
-| Static IR drop a rail at peak | <= 1.6% | 1.17% on VDD, 1.02% on VSS (sign-off); 1.46% and 1.28% at 1.25 x peak (`views/grid_report.rst`) | r23b |
-| Current density at 1.25 x peak | <= 70% of the LEF limit | Metal2 to TopMetal1 and every via pass, at most 76% of the bar (VDD Metal5); Metal1 rails 0.382 and 0.324 mA/um against 0.7 (`make rail-current`) | r23b |
-| Slew, load and fanout | Liberty limits | met at every corner (sign-off) | r23b |
-| Routing, DRC and LVS | clean | clean (sign-off); the kit's extra DRC rules, left out of the configuration as at a release, pass in a sign-off DRC run of their own | r23b |
-| Power at the peak workload | | 204.9 mW at typical (sign-off; macro access power from typical Liberty energies, an estimate) | r23b |
+| Logic cells | about 31,000 (planned 62,000 in the limits) | 54,462 at `COEF_WIDTH` 10 (sign-off; the specification's Size section says why) | r26b |
+| Outline | die <= 8,405,600 um2, about 2:1, 53% | 8,405,578 um2, 2.00:1, 53.9% (sign-off) | r26b |
+| Static IR drop a rail at peak | <= 1.6% | 1.20% on VDD, 1.01% on VSS (sign-off); 1.50% and 1.26% at 1.25 x peak (`views/grid_report.rst`) | r26b |
+| Current density at 1.25 x peak | <= 70% of the LEF limit | Metal2 to TopMetal1 and every via pass, at most 76% of the bar (VDD Metal5); Metal1 rails 0.412 and 0.332 mA/um against 0.7 (`make rail-current`) | r26b |
+| Slew, load and fanout | Liberty limits | met at every corner (sign-off) | r26b |
+| Routing, DRC and LVS | clean | clean (sign-off); the kit's extra DRC rules are left out of the configuration, as at a release, and were not run on r26b | r26b |
+| Power at the peak workload | | 206.0 mW at typical (sign-off; macro access power from typical Liberty energies, an estimate) | r26b |
 
 ## Open
 
-- Mutants: the bar (85%) is met only when sign-off proves mutant 33 equivalent, and it writes that proof's model in one of two forms from run to run, of which one is cut off at its CPU limit (83.3% then). It passed in r23b's sign-off and in CI on a clean clone of commit 828db48. Pending row with a `tool:` reason; no own check stands in ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
-- Current density, Metal1 rails in sign-off's current file: 1.072 and 1.030 mA/um against 0.7, because the IR tool shorts the rail under each cell. Pending row with a `tool:` reason; `make rail-current` stands in and passes at 55% ([runs/r22_rebuild.rst](runs/r22_rebuild.rst), specification, section Floorplan).
+- Mutants: the bar (85%) is met only when sign-off proves mutant 33 equivalent, and it writes that proof's model in one of two forms from run to run, of which one is cut off at its CPU limit (83.3% then). It passed in r23b's sign-off and in CI on a clean clone of commit 828db48, and failed in r25c's and r26b's sign-off. Pending row with a `tool:` reason; no own check stands in ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
+- Current density, Metal1 rails in sign-off's current file: 1.126 and 1.038 mA/um against 0.7 on r26b, because the IR tool shorts the rail under each cell. Pending row with a `tool:` reason; `make rail-current` stands in and passes at 59% ([runs/r22_rebuild.rst](runs/r22_rebuild.rst), specification, section Floorplan).
+- Macro clock lead at FIFO macros 0 and 1 (0.437 and 0.771 ns against 0.8) on r26b: the FIFO's read captures see the clock about 0.4 ns earlier since the clock step keeps the band tree in the band. Their setup paths keep 2.89 ns of slack. Pending row `clock-report`; not mended ([runs/r26_band_tree.rst](runs/r26_band_tree.rst)).
 - Fill and density: the GDS has no fill, so the kit's density rules find every metal layer and Activ below their minimum (run r22's layout); fill is left to the chip (integration notes).
 
 ## Tools
@@ -51,7 +52,7 @@ The project needs the tools installed on its build machine: `signoff` (the proje
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make place` | Synthesis, floorplan, scan, grid, placement and repair into `build/flow/` |
 | `make ci-flow` | The flow through placement with its checks, the floorplan and scan check, early sign-off and the four-state simulation |
-| `make cts`, `make route`, `make eco`, `make route-report`, `make gds` | Later stages of the flow. `make eco` corrects the clock tree, repairs slew, load, setup and hold in three rounds, each on the extraction of the routed wires before it, and ends with two passes of a last round that times on the extraction alone, routing again only what changed; `make route-report` reports timing and slew on the repaired layout's extraction, with sign-off's capacitance scale at each corner |
+| `make cts`, `make route`, `make eco`, `make route-report`, `make gds` | Later stages of the flow. `make eco` corrects the clock tree, repairs slew, load, setup and hold in three rounds, each on the extraction of the routed wires before it, and ends with three passes of a last round that times on the extraction alone, routing again only what changed; `make route-report` reports timing and slew on the repaired layout's extraction, with sign-off's capacitance scale at each corner |
 | `make signoff` | Every stage to GDS, the hand-off views, the whole sign-off run into `build/signoff/full/` and the project's own checks |
 | `make checks` | Scan shift through every chain on the final netlist, clock report, current density, rail current and the grid report, each first rejecting its bad case |
 | `make four-state` | Icarus run in which no control output is unknown after reset |
@@ -74,5 +75,5 @@ CI runs `.ci/run`, which calls `make model`, `make test` and `make ci-flow`. On 
 | `flow/` | Tcl flow, one script a stage, driven by `flow/flow.mk` |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration and the locked limits |
-| `views/` | Committed hand-off views (abstract LEF, Liberty models) of run r25c, and the grid report of run r23b |
+| `views/` | Committed hand-off views (abstract LEF, Liberty models) and the grid report of run r26b |
 | `runs/` | Run table, run records, pictures, and `signoff.csv`, the main sign-off figures as written by `signoff run --record` |
