@@ -116,6 +116,6 @@ The project's own checks on r26b, with sign-off's slow extraction (``make -k che
 
 The FIFO's read capture flops hang below the buffer that the tree step now keeps in the band, so their clock comes about 0.4 ns earlier than in r23b (lead 0.832 ns at FIFO macro 1 there). Their setup paths keep 2.89 ns of slack at slow on the flow's extraction, because the FIFO macros read faster than the two-port 1024x32 macros that the 0.8 ns lead was set for, but the specification's bar applies to every macro. The miss stands in ``signoff/pending`` under ``clock-report``. A fix would delay the FIFO column's capture leaves in the clock step, or take delay off the FIFO column of the macro branch, and needs a run from the clock step; it was not attempted. Register clock skew is 0.873 ns on ``clk`` and 0.362 ns on ``axi_clk`` at slow, within 1.0 and 0.4 ns.
 
-The mutants bar fails as in r25c, because mutant 33's proof was cut off again. It stands under its ``tool:`` row in ``signoff/pending``, so r26b is not signed off. Everything else passes, DRC on the main rules, LVS, antennas, routing, gate simulation and equivalence included.
+The mutants bar fails as in r25c, because mutant 33's proof was cut off again. A second whole sign-off of r26b (out ``build/signoff/r26b2``) gave the same verdict, the same figures and the same mutants result. It stands under its ``tool:`` row in ``signoff/pending``, so r26b is not signed off. Everything else passes, DRC on the main rules, LVS, antennas, routing, gate simulation and equivalence included.
 
 Not done: ``make signoff`` on a clean clone, so r26b has not been repeated from the committed files in one invocation. Run r26 reused r25's placement, and r26b reused r26's first last-round pass, which the committed scripts produce unchanged (the new steps are switched on for the second and third passes alone).
