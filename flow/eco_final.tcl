@@ -348,8 +348,8 @@ for {set step 0} {$step < $size_steps} {incr step} {
 }
 puts "$stage: $resized cells sized up, setup wns [format %.3f [sta::worst_slack -max -corner slow]] ns on the extraction"
 
-# In the second pass, a register whose endpoint sizing leaves below the skew target sees its
-# clock later, through repeaters in front of its clock pin alone. In run r26 the divider's
+# In the second and third passes, a register whose endpoint sizing leaves below the skew target
+# sees its clock later, through repeaters in front of its clock pin alone. In run r26 the divider's
 # subtraction from divisor bit 1 to remainder bit 37 ran 650 um east along the unit and back and
 # stayed at -0.084 ns with no cell left to size, while that register had 0.37 ns of hold slack at
 # fast and 5.5 ns of setup slack on its own paths. A repeater is undone when it gains nothing,
