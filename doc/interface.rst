@@ -154,7 +154,7 @@ Port timing
 Pixel input
 -----------
 
-A rise of ``pix_fv`` starts a frame. The frame start is the cycle of the rise or, if that cycle comes less than 32 cycles after the last valid cycle of the previous processed line, the 32nd cycle after that valid cycle. The frame's first valid cycle cannot come earlier (rules below), so this wait never delays a pixel. Everything that depends on the frame start happens in that cycle: the decision whether the frame is processed, the load of the configuration shadow (section Registers) and the frame count in ``FRAME`` and in the headers.
+A rise of ``pix_fv`` starts a frame. The frame start is the cycle of the rise or, if that cycle comes less than 32 cycles after the last valid cycle of the previous processed line, the 32nd cycle after that valid cycle. A core reset cancels a frame start that waits, and a line before a core reset does not delay a later frame start. The frame's first valid cycle cannot come earlier (rules below), so this wait never delays a pixel. Everything that depends on the frame start happens in that cycle: the decision whether the frame is processed, the load of the configuration shadow (section Registers) and the frame count in ``FRAME`` and in the headers.
 
 A line is the run of valid cycles between two cycles with ``pix_lv`` low. Its column-group index g counts its valid cycles from 0, so a line of G valid cycles holds 4G pixels. The receiver must keep these rules:
 
