@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/clock_checks.tcl
 set ::clock_tree_built 1
 load_stage 5_route
 set_propagated_clock [all_clocks]
@@ -113,6 +114,68 @@ dict for {name early} $leaf_early {
 puts [format "clock eco: mean clk arrival %.3f ns at slow, %d port registers, %d leaves lifted" \
   $mean [dict size $port_registers] [dict size $lifts]]
 
+# Macros that lead their capture flops by less than macro_lead_floor on the routed extraction
+# get those flops moved to a copy of their leaf buffer on the same input, with repeaters in front
+# of the copy. Placement estimates put the FIFO column's chain of repeaters at half its extracted
+# delay, so in run r26b the lowest FIFO macro led by 0.437 ns. The copy keeps the output registers
+# that share the leaf at their port bar. A lift stays within capture_lift_bar after the mean and
+# within the setup slack of the capture flops' paths. Hold into them is left to the repair rounds.
+set capture_lifts [dict create]
+foreach macro [sram_instances] {
+  set macro_late ""
+  foreach term [$macro getITerms] {
+    set pin_name [[$term getMTerm] getName]
+    if {![string match *CLK $pin_name] || [string match *BIST* $pin_name]} continue
+    set time [pin_arrival [sta::find_pin "[$macro getName]/$pin_name"] max slow]
+    if {$time ne "" && ($macro_late eq "" || $time > $macro_late)} {
+      set macro_late $time
+    }
+  }
+  if {$macro_late eq ""} continue
+  set by_leaf [dict create]
+  foreach flop [capture_flops $macro] {
+    set pin [sta::find_pin "[$flop getName]/CLK"]
+    set driver [clock_driver $pin]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    dict lappend by_leaf [$driver getName] $flop
+  }
+  dict for {name flops} $by_leaf {
+    set early ""
+    set late ""
+    set cells {}
+    foreach flop $flops {
+      set pin [sta::find_pin "[$flop getName]/CLK"]
+      set time [pin_arrival $pin min slow]
+      if {$early eq "" || $time < $early} {
+        set early $time
+      }
+      set time [expr {[get_property $pin arrival_max_rise] - $mean}]
+      if {$late eq "" || $time > $late} {
+        set late $time
+      }
+      lappend cells [get_cells [$flop getName]]
+    }
+    set gap [expr {$macro_late + $macro_lead_floor - $early}]
+    if {$gap <= 0} continue
+    set steps [expr {int(ceil($gap / $port_lift_step))}]
+    set room [expr {int(floor(($capture_lift_bar - $late) / $port_lift_step))}]
+    set launched [find_timing_paths -from $cells -path_delay max -corner slow -group_path_count 1]
+    if {[llength $launched]} {
+      set slack [get_property [lindex $launched 0] slack]
+      set room [expr {min($room, int(floor(($slack - $setup_margin) / $port_lift_step)))}]
+    }
+    set steps [expr {min($steps, $room)}]
+    if {$steps <= 0} {
+      puts [format "clock eco: %s capture flops of %s kept, lead %.3f ns" $name [$macro getName] [expr {$early - $macro_late}]]
+      continue
+    }
+    set leaf [dict get $leaf_inst $name]
+    dict set capture_lifts [$macro getName]:$name [list $leaf [[$leaf findITerm A] getNet] $flops $steps]
+    puts [format "clock eco: %d capture flops of %s on %s to be lifted by %d repeaters, lead %.3f ns" \
+      [llength $flops] [$macro getName] $name $steps [expr {$early - $macro_late}]]
+  }
+}
+
 # the edits, between the incremental route's start and end
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock Metal3-$max_route_layer
 foreach {layer adjustment} $layer_adjustment {
@@ -149,8 +212,25 @@ dict for {name steps} $lifts {
   }
   [$leaf findITerm A] disconnect
   [$leaf findITerm A] connect $net
-  puts [format "clock eco: %s lifted by %d repeaters, its earliest port register %.3f ns from the mean" \
-    $name $steps [dict get $leaf_early $name]]
+  puts [format "clock eco: %s lifted by %d repeaters, its latest register %.3f ns from the mean" \
+    $name $steps [dict get $leaf_late $name]]
+}
+
+set copy_index 0
+dict for {key entry} $capture_lifts {
+  lassign $entry leaf net flops steps
+  lassign [$leaf getLocation] x y
+  for {set step 0} {$step < $steps} {incr step} {
+    set net [new_buffer clk_capture_lift_${copy_index}_$step $skew_buffer $net [expr {$x + [um 2.0] * ($step + 1)}] $y CLOCK]
+  }
+  set copy [new_buffer clk_capture_leaf_$copy_index [[$leaf getMaster] getName] $net $x $y CLOCK]
+  foreach flop $flops {
+    set term [$flop findITerm CLK]
+    $term disconnect
+    $term connect $copy
+  }
+  puts "clock eco: [llength $flops] capture flops of [lindex [split $key :] 0] on clk_capture_leaf_$copy_index behind $steps repeaters"
+  incr copy_index
 }
 
 set changed [legalize_changes $before]

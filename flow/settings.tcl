@@ -149,6 +149,11 @@ set port_pins {D SCD SCE RESET_B}
 set port_skew_trigger 0.4
 set port_skew_target 0.3
 set port_lift_step 0.12
+# macro lead after routing, with room for the repair rounds' wires and the step's error
+set macro_lead_floor 1.0
+# Capture leaves lifted for the macro lead stay this far after the mean arrival, inside the
+# port registers' 0.5 ns, so that the register tree keeps within the clock report's 1.0 ns.
+set capture_lift_bar 0.45
 
 # repair on the routed database, and hold with room for the difference between global routes and
 # their detailed wires. A net that a round makes is timed on its placement estimate and routes
