@@ -363,7 +363,7 @@ The macros take ``clk`` from a branch of their own: a buffer at the clock pin, r
 
 The routed tree is corrected on the extraction of its wires before any repair of the data paths, because a tree balanced on placement estimates comes out with a different spread once routed. A clock gate whose output slew at slow exceeds 1.5 ns (the offset filter's write gate, which drives a 900 um wire to its tree) gets a delay cell and a strong buffer beside it. Clock buffers with more than eight loads drive them through new buffers, one at the centre of each group of at most eight. Leaf nets whose registers see more than 0.16 ns of clock slew at slow are split in two by location. Leaves whose port registers see the clock more than 0.4 ns before the mean register arrival get repeaters in front of them, until they are within 0.3 ns, and never so many that another register of the leaf passes 0.3 ns after it. Where a macro leads its capture flops by less than 1.0 ns, those flops move to a copy of their leaf buffer on the same input, and the copy gets repeaters in front of it, up to 0.45 ns after the mean and within the setup slack of the flops' own paths. The copy leaves the output registers that share the leaf at their port bar. This is needed because placement estimates put the delay of the FIFO column's chain of repeaters at about half its extracted value (in run r26b the lowest FIFO macro led by 0.437 ns). Port registers are those of every mode, so the registers that ``rst_n`` reaches through the test-mode bypass in scan capture count too. Slew, load, setup and hold are then repaired on the extraction of the corrected tree, and twice more, each round on the extraction of the round before, because a round times the nets that it makes on placement estimates, which do not see the detour round a macro column. Each round reads the constraints again over the extraction, since the port budgets count from the mean clock arrival that the timer has when they are read. The third round also puts a ``sg13g2_dlygate4sd1_1`` in front of each endpoint that the extraction puts within 0.05 ns of a hold miss and whose net the repairs left alone, where setup has 1 ns to spare, because repair times the nets that it changes on estimates and can count such an endpoint as mended. In the same way, each net that the extraction puts over the slew or load limit and that the repairs left alone gets a ``sg13g2_buf_8`` at its driver, because repair judges the split that it would make on placement estimates, by which such a net is within its limits (run r20's last round found 196 slew and 129 load violations and inserted one buffer). In every step only new and resized cells are legalized, and only the nets on them are routed again.
 
-A last round works on the third round's extraction alone, without placement estimates, and makes its edits inside the incremental global route, so that the route knows every net that they make. The nets that a repair round makes are otherwise routed after a full global route with congestion allowed, which in run r20b put two line-store nets onto Metal4 over line macro 1 under a mid-height pad and sent the BIST enable of line macros 1 and 2 along 5.4 mm of wire. A connection from a driver to a load that would pass under a landing pad over a macro, where only TopMetal1 crosses the macro and the pad closes it, is taken round by two ``sg13g2_buf_4`` repeaters 24 um beyond the pad's nearer edge, one at each end. This is done for the nets that the router left with violations and for the pins over a slew or load limit. A macro input that is still over its slew limit gets a ``sg13g2_buf_8`` beside it, and any other pin over a limit gets one at its driver. A clock leaf with a register above 0.16 ns of slew at slow hands the far half of its loads to a copy of the leaf buffer on the same input, which keeps the number of stages to those registers. The combinational fan-in of the ratio unit's frame-sum registers (``lg_high``, ``lg_full``, ``hg_high`` and ``hg_full``) and of the divider's ``overflow`` flag is drawn together, each cell to the mean place of the cells that it connects to, with the registers where they are, because the placement step spreads these 20-stage carry chains and the overflow comparison along the band. Cells on paths with less than 0.25 ns of setup slack at slow are then sized up one drive step at a time, the largest stage delay first, and a step that gains nothing, or that takes hold at fast below its margin, is undone. The round runs three times, each pass on the extraction of the one before, and only the first draws the chains together. In the second pass the driver of each pin within about 10% of its slew or load limit is sized up one step, where hold at fast keeps its margin. These pins are found on a copy of the slow extraction with 10% more wire capacitance, because the pass's own routing changes the coupling of nets beside the ones that it routes (in run r25c a FIFO address net gained 10% and went over its slew limit). A buffer would take away the delay of the driver's long wire, which holds some paths from the line store's capture flops, and its new net has no extraction to time hold on. In the second and third passes, a register whose endpoint is still below 0.05 ns of setup slack with no cell left to size gets up to three ``sg13g2_buf_2`` repeaters in front of its own clock pin, each kept only if it gains, hold keeps its margin, the register's own paths keep 0.05 ns and the register stays within 0.3 ns after the mean clock arrival (in run r26 the divider's subtraction into remainder bit 37 was at -0.084 ns, and that register had 0.37 ns of hold slack). The third pass sizes for setup like the others, but of the pins near a limit it takes only those that the second one's routing left over it, because that routing moved the wires beside the nets that it routed again (in run r26 a macro data net gained 17% of capacitance). It also sizes the recovery paths of ``rst_n``, which the test-mode bypass takes straight to the reset pins in scan capture.
+A last round works on the third round's extraction alone, without placement estimates, and makes its edits inside the incremental global route, so that the route knows every net that they make. The nets that a repair round makes are otherwise routed after a full global route with congestion allowed, which in run r20b put two line-store nets onto Metal4 over line macro 1 under a mid-height pad and sent the BIST enable of line macros 1 and 2 along 5.4 mm of wire. A connection from a driver to a load that would pass under a landing pad over a macro, where only TopMetal1 crosses the macro and the pad closes it, is taken round by two ``sg13g2_buf_4`` repeaters 24 um beyond the pad's nearer edge, one at each end. This is done for the nets that the router left with violations and for the pins over a slew or load limit. A macro input that is still over its slew limit gets a ``sg13g2_buf_8`` beside it, and any other pin over a limit gets one at its driver. A clock leaf with a register above 0.16 ns of slew at slow hands the far half of its loads to a copy of the leaf buffer on the same input, which keeps the number of stages to those registers. The combinational fan-in of the ratio unit's frame-sum registers (``lg_high``, ``lg_full``, ``hg_high`` and ``hg_full``) and of the divider's ``overflow`` flag is drawn together, each cell to the mean place of the cells that it connects to, with the registers where they are, because the placement step spreads these 20-stage carry chains and the overflow comparison along the band. Cells on paths with less than 0.25 ns of setup slack at slow are then sized up one drive step at a time, the largest stage delay first, and a step that gains nothing, or that takes hold at fast below its margin, is undone. The round runs three times, each pass on the extraction of the one before, and only the first draws the chains together. In the second pass the driver of each pin within about 10% of its slew or load limit is sized up one step, where hold at fast keeps its margin. These pins are found on a copy of the slow extraction with 10% more wire capacitance, because the pass's own routing changes the coupling of nets beside the ones that it routes (in run r25c a FIFO address net gained 10% and went over its slew limit). A buffer would take away the delay of the driver's long wire, which holds some paths from the line store's capture flops, and its new net has no extraction to time hold on. In the second and third passes, a register whose endpoint is still below 0.05 ns of setup slack with no cell left to size gets up to three ``sg13g2_buf_2`` repeaters in front of its own clock pin, each kept only if it gains, hold keeps its margin, the register's own paths keep 0.05 ns and the register stays within 0.3 ns after the mean clock arrival (in run r26 the divider's subtraction into remainder bit 37 was at -0.084 ns, and that register had 0.37 ns of hold slack). The third pass sizes for setup like the others, but of the pins near a limit it takes only those that the second one's routing left over it, because that routing moved the wires beside the nets that it routed again (in run r26 a macro data net gained 17% of capacitance). It also sizes the recovery paths of ``rst_n``, which the test-mode bypass takes straight to the reset pins in scan capture. Last, it brings each register tree within 0.03 ns of its spread limit in the clock report (1.0 ns on ``clk``, 0.4 ns on ``axi_clk``) with ``sg13g2_buf_2`` repeaters in front of the clock pins of the earliest registers, each kept on the same terms as a useful-skew repeater and never past the latest register (in run r27 the tree builder had left ``gain_wdata[3]`` on a second-level buffer of the ``axi_clk`` tree, 0.12 ns ahead of every other register, and the tree spread over 0.404 ns).
 
 Budgets
 -------

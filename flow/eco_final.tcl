@@ -401,6 +401,57 @@ if {[info exists ::env(ECO_USEFUL_SKEW)]} {
 }
 puts "$stage: $skewed clock repeaters for useful skew"
 
+# The third pass brings each register tree within its spread bar, measured as the clock report
+# measures it, by repeaters in front of the clock pins of its earliest registers. In run r27 the
+# tree builder had left gain_wdata[3] on a second-level buffer of the axi_clk tree, 0.12 ns ahead
+# of every other register, and the repair rounds' routing added 0.04 ns to the configuration
+# registers' branch, so the tree spread over 0.404 ns against 0.40. A repeater is undone on the
+# same terms as above.
+set spread_lifts 0
+if {[info exists ::env(ECO_TREE_SPREAD)]} {
+  set arrivals [::clock_arrival::latencies $::sram_masters]
+  dict for {clock bar} $tree_spread_bar {
+    set times [dict create]
+    dict for {pin corners} [dict get $arrivals $clock] {
+      dict set times $pin [sta::time_sta_ui [dict get $corners slow]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $times]]
+    set floor [expr {$latest - $bar + $tree_spread_margin}]
+    dict for {clock_pin time} $times {
+      if {$time >= $floor} continue
+      set name [get_full_name $clock_pin]
+      set flop [[sta::sta_to_db_pin $clock_pin] getInst]
+      set clock_term [$flop findITerm CLK]
+      set start $time
+      for {set step 0} {$step < $useful_skew_steps && $time < $floor} {incr step} {
+        set arrival_before [get_property $clock_pin arrival_max_rise]
+        set net [$clock_term getNet]
+        lassign [$flop getLocation] x y
+        set buffer_name spread_${stage}_$spread_lifts
+        set output [new_buffer $buffer_name $skew_buffer $net [expr {$x - [um 2.0] * ($step + 1)}] $y CLOCK]
+        $clock_term disconnect
+        $clock_term connect $output
+        set gained [expr {[get_property $clock_pin arrival_max_rise] - $arrival_before}]
+        set launch [lindex [find_timing_paths -path_delay max -corner slow -from $clock_pin] 0]
+        set launch_slack [expr {$launch eq "" ? 1e9 : [$launch slack] * 1e9}]
+        set hold [sta::worst_slack -min -corner fast]
+        if {$gained < 0.001 || $time + $gained > $latest || $launch_slack < $useful_skew_target ||
+            $hold < $eco_hold_margin && $hold < $hold_before} {
+          $clock_term disconnect
+          $clock_term connect $net
+          odb::dbInst_destroy [$block findInst $buffer_name]
+          odb::dbNet_destroy $output
+          break
+        }
+        set time [expr {$time + $gained}]
+        incr spread_lifts
+      }
+      puts [format "$stage: %s register %s from %.3f to %.3f ns, floor %.3f ns" $clock $name $start $time $floor]
+    }
+  }
+}
+puts "$stage: $spread_lifts clock repeaters for the register trees' spread"
+
 # the edits, inside the incremental route, so that it routes the nets they make
 set index 0
 foreach detour $detours {

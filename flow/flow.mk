@@ -99,11 +99,12 @@ $(FLOW_BUILD)/5_8_eco.odb: $(FLOW_BUILD)/5_7_eco.odb $(FLOW_BUILD)/5_7_eco.spef 
 # A third pass takes what the second one's routing pushed over a limit, without sizing for margin,
 # which routes so many nets again that their neighbours move: in run r26 the second pass left one
 # macro data pin 5% over its slew limit, its net 17% up in capacitance. It also sizes the
-# recovery paths of rst_n.
+# recovery paths of rst_n, and delays the earliest registers of a tree that spreads too wide.
 $(FLOW_BUILD)/5_9_eco.odb: export ECO_INPUT = 5_8_eco
 $(FLOW_BUILD)/5_9_eco.odb: export ECO_STAGE = 5_9_eco
 $(FLOW_BUILD)/5_9_eco.odb: private export ECO_RECOVERY = 1
 $(FLOW_BUILD)/5_9_eco.odb: private export ECO_USEFUL_SKEW = 1
+$(FLOW_BUILD)/5_9_eco.odb: private export ECO_TREE_SPREAD = 1
 $(FLOW_BUILD)/5_9_eco.odb: $(FLOW_BUILD)/5_8_eco.odb $(FLOW_BUILD)/5_8_eco.spef flow/eco_final.tcl
 	$(call run_openroad,flow/eco_final.tcl,5_9_eco)
 

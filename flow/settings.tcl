@@ -178,6 +178,9 @@ set size_steps 3000
 # in front of one register's clock pin
 set useful_skew_target 0.05
 set useful_skew_steps 3
+# register tree spread that the last pass keeps, the clock report's bars, less a margin
+set tree_spread_bar {clk 1.00 axi_clk 0.40}
+set tree_spread_margin 0.03
 
 # finishing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
