@@ -35,7 +35,11 @@ proc capture_flops {macro} {
       }
     }
   }
-  return [lsort -unique $flops]
+  set by_name [dict create]
+  foreach flop $flops {
+    dict set by_name [$flop getName] $flop
+  }
+  return [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 }
 
 # the macro clock must lead its capture flops by the set margin with derates applied

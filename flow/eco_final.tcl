@@ -116,7 +116,16 @@ while {[gets $file line] >= 0} {
   lappend over_limit $term
 }
 close $file
-set over_limit [lsort -unique $over_limit]
+# in name order, because the order of the edits names the new cells and nets, and the handles
+# sort by memory address, which differs from run to run (run r27 against its rebuild)
+set by_name [dict create]
+foreach term $over_limit {
+  dict set by_name [[$term getInst] getName]/[[$term getMTerm] getName] $term
+}
+set over_limit {}
+foreach name [lsort [dict keys $by_name]] {
+  lappend over_limit [dict get $by_name $name]
+}
 
 # In the second pass, the drivers of pins within about ECO_ELECTRICAL_MARGIN percent of their
 # limit, found on a copy of the slow extraction with that much more wire capacitance, are sized
