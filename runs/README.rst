@@ -456,7 +456,37 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 0 router violations; sign-off: routing, DRC (main rules) and LVS clean
      - 1,196,174 (routed)
      - 54,462
+   * - :doc:`r27 <r27_macro_lead>`
+     - 7e2599f
+     - r26's routed database, then the clock step with lifted copies of the FIFO capture leaves (commit ab01e53) to GDS; hand-off views; whole sign-off: SIGNOFF OPEN (mutants, under its ``tool:`` row); clock report misses the ``axi_clk`` spread (0.404 ns against 0.40)
+     - +0.055 (sign-off)
+     - 0
+     - +0.036 (sign-off)
+     - 51
+     - 0 router violations; sign-off: routing, DRC (main rules) and LVS clean
+     - 1,197,558 (routed)
+     - 54,462
+   * - :doc:`r28 <r27_macro_lead>`
+     - 7e2599f
+     - r27's second last-round pass, then the third pass with the tree spread step (commit 78aa29c) to GDS; hand-off views; whole sign-off in one invocation with ``--record``: SIGNOFF OPEN (mutants, under its ``tool:`` row); every own check passes but current density (``tool:`` row)
+     - +0.055 (sign-off)
+     - 0
+     - +0.036 (sign-off)
+     - 51
+     - 0 router violations; sign-off: routing, DRC (main rules) and LVS clean
+     - 1,197,568 (routed)
+     - 54,462
+   * - :doc:`r29 <r27_macro_lead>`
+     - 7e2599f
+     - ``make signoff`` on a clean clone of ab01e53 (views of 144cfa0), 201 min: same as r27 up to the last round, whose edit order and detailed routing differed; SIGNOFF FAIL (rebuilt, one Liberty entry 1 ps off r27's), mutants open
+     - 
+     - 
+     - 
+     - 51
+     - 0 router violations; sign-off: routing, DRC (main rules) and LVS clean
+     - 
+     - 54,462
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
 
-Verification runs are recorded in :doc:`m1 <m1_mutants>` (mutants and coverage). The layout picture ``layout.png`` is of run r26b.
+Verification runs are recorded in :doc:`m1 <m1_mutants>` (mutants and coverage). The layout picture ``layout.png`` is of run r28.
