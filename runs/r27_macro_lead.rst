@@ -129,4 +129,11 @@ Run r29 is ``make signoff`` on a clean clone of commit ab01e53 with an empty bui
 
 with the mutants bar open as above and every other check passing. Its clock report gave the same ``axi_clk`` spread as r27 (0.404 ns). The pins over a limit and the capture flops of a macro are now taken in name order (commit 9df4ca7), which r28 predates.
 
-Not done: ``make signoff`` on a clean clone of the current main, so r28 is not shown to be rebuilt by the committed scripts. Its stages to the second last-round pass are r27's, and the name ordering of commit 9df4ca7 will change the last round's edits in a rebuild. The kit's extra DRC rules: see below.
+The kit's extra DRC rules, which the configuration leaves out, were run on r28's GDS by sign-off's drc check alone, in a second project root whose configuration differs only in ``extra_rules = true`` (``--only drc -j 4``, 86 minutes):
+
+::
+
+    PASS  drc          3 of 3 items passed, 5177 s
+            note: density was not checked
+
+Not done: ``make signoff`` on a clean clone of the current main, so r28 is not shown to be rebuilt by the committed scripts. Its stages to the second last-round pass are r27's, and the name ordering of commit 9df4ca7 will change the last round's edits in a rebuild.

@@ -29,7 +29,7 @@ The table gives run r28's figures. Those marked sign-off come from `signoff run 
 | Static IR drop a rail at peak | <= 1.6% | 1.21% on VDD, 1.01% on VSS (sign-off); 1.52% and 1.27% at 1.25 x peak (`views/grid_report.rst`) | r28 |
 | Current density at 1.25 x peak | <= 70% of the LEF limit | Metal2 to TopMetal1 and every via pass, at most 76% of the bar (VDD Metal5); Metal1 rails 0.415 and 0.329 mA/um against 0.7 (`make rail-current`) | r28 |
 | Slew, load and fanout | Liberty limits | met at every corner (sign-off) | r28 |
-| Routing, DRC and LVS | clean | clean (sign-off); the kit's extra DRC rules are left out of the configuration, as at a release, and were not run on r26b | r26b |
+| Routing, DRC and LVS | clean | clean (sign-off); the kit's extra DRC rules, left out of the configuration as at a release, pass in a DRC run of their own | r28 |
 | Power at the peak workload | | 206.4 mW at typical (sign-off; macro access power from typical Liberty energies, an estimate) | r28 |
 
 ## Open
@@ -60,7 +60,7 @@ The project needs the tools installed on its build machine: `signoff` (the proje
 | `make scan-enable-report` | Setup, hold, insertion delay and slew of the scan-enable network in shift, on sign-off's extraction |
 | `make synth-units` | Logic cells of each unit from a synthesis with the hierarchy kept |
 
-CI runs `.ci/run`, which calls `make model`, `make test` and `make ci-flow`. On a clean clone of commit df0fd85 with an empty home folder it passed in 19.5 minutes, with the mutants bar open under its `tool:` row (mutant 33's proof cut off in that run).
+CI runs `.ci/run`, which calls `make model`, `make test` and `make ci-flow`. On a clean clone of commit 2917261 with an empty home folder it passed in 20.5 minutes, with the mutants bar open under its `tool:` row (mutant 33's proof cut off in that run).
 
 ## Contents
 
