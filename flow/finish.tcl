@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage 5_9_eco
+load_stage 5_10_repair
 
 # plain fill cells; decap cells break M1.b here
 filler_placement $fill_cells

@@ -112,7 +112,13 @@ $(FLOW_BUILD)/5_9_eco_extracted.rpt: export REPORT_STAGE = 5_9_eco
 $(FLOW_BUILD)/5_9_eco_extracted.rpt: $(FLOW_BUILD)/5_9_eco.spef flow/route_report.tcl
 	$(call run_openroad,flow/route_report.tcl,5_9_eco_extracted)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_9_eco.odb $(FLOW_BUILD)/5_9_eco_extracted.rpt flow/finish.tcl
+# nets near a violation that the last pass's router left are routed again
+$(FLOW_BUILD)/5_10_repair.odb: export REPAIR_INPUT = 5_9_eco
+$(FLOW_BUILD)/5_10_repair.odb: export REPAIR_STAGE = 5_10_repair
+$(FLOW_BUILD)/5_10_repair.odb: $(FLOW_BUILD)/5_9_eco.odb flow/route_repair.tcl
+	$(call run_openroad,flow/route_repair.tcl,5_10_repair)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_10_repair.odb $(FLOW_BUILD)/5_9_eco_extracted.rpt flow/finish.tcl
 	$(call run_openroad,flow/finish.tcl,6_final)
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/stream.py
