@@ -45,7 +45,7 @@ Port budgets
 Test inputs
 -----------
 
-``test_mode`` must be set before the clocks start and held while they run, so no mode times a path from it. In scan shift both clocks run at 40 ns and every port has 10 ns each way. The chip's test controller must change ``scan_en`` only between shift pulses, at most 10 ns and at least 0.1 ns after a ``clk`` edge at the pin, because the block times the scan-enable network from the pin to the scan-enable pin (``SCE``) of every scan flop and clock gate within one shift period, with hold at the shift clock. For a scan capture, ``scan_en`` falls after the last shift pulse and at least one shift period before the launch pulse, and rises after the capture pulse. In run r28 the block's network reaches the scan-enable pins 1.09 to 4.45 ns after the input delay at the slow corner and 0.41 to 1.99 ns at the fast one, the chip's driver included, and leaves 23.0 ns of setup and 1.02 ns (slow) and 0.29 ns (fast) of hold at the shift clock.
+``test_mode`` must be set before the clocks start and held while they run, so no mode times a path from it. In scan shift both clocks run at 40 ns and every port has 10 ns each way. The chip's test controller must change ``scan_en`` only between shift pulses, at most 10 ns and at least 0.1 ns after a ``clk`` edge at the pin, because the block times the scan-enable network from the pin to the scan-enable pin (``SCE``) of every scan flop and clock gate within one shift period, with hold at the shift clock. For a scan capture, ``scan_en`` falls after the last shift pulse and at least one shift period before the launch pulse, and rises after the capture pulse. In run r32 the block's network reaches the scan-enable pins 1.09 to 4.45 ns after the input delay at the slow corner and 0.41 to 1.99 ns at the fast one, the chip's driver included, and leaves 23.0 ns of setup and 1.01 ns (slow) and 0.29 ns (fast) of hold at the shift clock.
 
 ``mbist_en`` is a ``clk`` input with the 5 ns budget of the test pins. It may rise at any time in functional mode, and a fall before ``mbist_done`` ends the run early (interface description, section Memory BIST).
 
@@ -86,7 +86,7 @@ Each timing model is made with only its own corner's libraries loaded, because w
 Fill and density
 ----------------
 
-The GDS carries no fill on any layer, and the block is signed off without it. Run r28 leaves +0.055 ns of setup (the ratio divider's remainder, in every mode at speed; +0.257 ns on the recovery of ``rst_n`` in scan capture) and +0.036 ns of hold at the fast corner for the coupling that the chip's fill adds, so the fill should keep its usual spacing to signal wires. The kit's density rules, run on the final layout of run r22, find every metal layer and Activ below their global minimum (Activ 31.5% against 35%, Metal1 to Metal5 between 18.7% and 25.0% against 35%, TopMetal1 22.7% against 25%) and no layer above a maximum. The chip's fill step must cover the block.
+The GDS carries no fill on any layer, and the block is signed off without it. Run r32 leaves +0.051 ns of setup (the ratio divider's remainder, in every mode at speed; +0.263 ns on the recovery of ``rst_n`` in scan capture) and +0.041 ns of hold at the fast corner for the coupling that the chip's fill adds, so the fill should keep its usual spacing to signal wires. The kit's density rules, run on the final layout of run r22, find every metal layer and Activ below their global minimum (Activ 31.5% against 35%, Metal1 to Metal5 between 18.7% and 25.0% against 35%, TopMetal1 22.7% against 25%) and no layer above a maximum. The chip's fill step must cover the block.
 
 Software
 --------

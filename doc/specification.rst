@@ -365,6 +365,8 @@ The routed tree is corrected on the extraction of its wires before any repair of
 
 A last round works on the third round's extraction alone, without placement estimates, and makes its edits inside the incremental global route, so that the route knows every net that they make. The nets that a repair round makes are otherwise routed after a full global route with congestion allowed, which in run r20b put two line-store nets onto Metal4 over line macro 1 under a mid-height pad and sent the BIST enable of line macros 1 and 2 along 5.4 mm of wire. A connection from a driver to a load that would pass under a landing pad over a macro, where only TopMetal1 crosses the macro and the pad closes it, is taken round by two ``sg13g2_buf_4`` repeaters 24 um beyond the pad's nearer edge, one at each end. This is done for the nets that the router left with violations and for the pins over a slew or load limit. A macro input that is still over its slew limit gets a ``sg13g2_buf_8`` beside it, and any other pin over a limit gets one at its driver. A clock leaf with a register above 0.16 ns of slew at slow hands the far half of its loads to a copy of the leaf buffer on the same input, which keeps the number of stages to those registers. The combinational fan-in of the ratio unit's frame-sum registers (``lg_high``, ``lg_full``, ``hg_high`` and ``hg_full``) and of the divider's ``overflow`` flag is drawn together, each cell to the mean place of the cells that it connects to, with the registers where they are, because the placement step spreads these 20-stage carry chains and the overflow comparison along the band. Cells on paths with less than 0.25 ns of setup slack at slow are then sized up one drive step at a time, the largest stage delay first, and a step that gains nothing, or that takes hold at fast below its margin, is undone. The round runs three times, each pass on the extraction of the one before, and only the first draws the chains together. In the second pass the driver of each pin within about 10% of its slew or load limit is sized up one step, where hold at fast keeps its margin. These pins are found on a copy of the slow extraction with 10% more wire capacitance, because the pass's own routing changes the coupling of nets beside the ones that it routes (in run r25c a FIFO address net gained 10% and went over its slew limit). A buffer would take away the delay of the driver's long wire, which holds some paths from the line store's capture flops, and its new net has no extraction to time hold on. In the second and third passes, a register whose endpoint is still below 0.05 ns of setup slack with no cell left to size gets up to three ``sg13g2_buf_2`` repeaters in front of its own clock pin, each kept only if it gains, hold keeps its margin, the register's own paths keep 0.05 ns and the register stays within 0.3 ns after the mean clock arrival (in run r26 the divider's subtraction into remainder bit 37 was at -0.084 ns, and that register had 0.37 ns of hold slack). The third pass sizes for setup like the others, but of the pins near a limit it takes only those that the second one's routing left over it, because that routing moved the wires beside the nets that it routed again (in run r26 a macro data net gained 17% of capacitance). It also sizes the recovery paths of ``rst_n``, which the test-mode bypass takes straight to the reset pins in scan capture. Last, it brings each register tree within 0.03 ns of its spread limit in the clock report (1.0 ns on ``clk``, 0.4 ns on ``axi_clk``) with ``sg13g2_buf_2`` repeaters in front of the clock pins of the earliest registers, each kept on the same terms as a useful-skew repeater and never past the latest register (in run r27 the tree builder had left ``gain_wdata[3]`` on a second-level buffer of the ``axi_clk`` tree, 0.12 ns ahead of every other register, and the tree spread over 0.404 ns).
 
+The router of the last pass can give up on a violation in its last iterations, as in run r30, where it left the scan-enable net of the ratio unit's flops shorted to a VDD via stack under a TopMetal1 stripe. A repair stage before the fill therefore takes the wires off every signal net within 3 um of such a violation and routes them again from new guides. The window doubles for each further round, up to three, and the flow stops with an error if a violation or an unrouted net remains.
+
 Budgets
 -------
 

@@ -486,7 +486,37 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 0 router violations; sign-off: routing, DRC (main rules) and LVS clean
      - 
      - 54,462
+   * - :doc:`r30 <r30_clean_rebuild>`
+     - 7e2599f
+     - ``make signoff`` on a clean clone of b47863a, 240 min: SIGNOFF FAIL (routing and LVS, one short between VDD and a scan-enable net left by the last pass's router; rebuilt against r28's views), mutants open; own checks pass but current density (``tool:`` row)
+     - +0.051 (sign-off)
+     - 0
+     - +0.041 (sign-off)
+     - 51
+     - 1 router violation (short); sign-off: DRC (main rules) clean
+     - 1,197,515 (routed)
+     - 54,462
+   * - :doc:`r31 <r30_clean_rebuild>`
+     - 7e2599f
+     - ``make signoff`` on a second clean clone of b47863a (views of r30 pulled in before its sign-off): databases equal to r30's byte for byte; SIGNOFF FAIL (routing and LVS, the same short), rebuilt and record pass, mutants open
+     - +0.051 (sign-off)
+     - 0
+     - +0.041 (sign-off)
+     - 51
+     - 1 router violation (short); sign-off: DRC (main rules) clean
+     - 1,197,515 (routed)
+     - 54,462
+   * - :doc:`r32 <r30_clean_rebuild>`
+     - 7e2599f
+     - r30's last repair pass, then the route repair stage (commit c449e48) to GDS; hand-off views; whole sign-off in one invocation with ``--record``: SIGNOFF OPEN (mutants, under its ``tool:`` row); every own check passes but current density (``tool:`` row)
+     - +0.051 (sign-off)
+     - 0
+     - +0.041 (sign-off)
+     - 51
+     - 0 router violations; sign-off: routing, DRC (main rules) and LVS clean
+     - 1,197,515 (routed)
+     - 54,462
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
 
-Verification runs are recorded in :doc:`m1 <m1_mutants>` (mutants and coverage). The layout picture ``layout.png`` is of run r28.
+Verification runs are recorded in :doc:`m1 <m1_mutants>` (mutants and coverage). The layout picture ``layout.png`` is of run r32.

@@ -1,0 +1,93 @@
+Clean rebuild and the route repair stage
+========================================
+
+Runs r30 and r31 are ``make signoff`` on two clean clones of commit b47863a, each with an empty build folder and an empty home folder at 8 threads, the second started 26 minutes after the first. Both ended with one router short that the flow had let through to GDS. Run r32 restarts on r30's last repair pass with a new route repair stage (commit c449e48) and is the layout that the views, the README and ``runs/signoff.csv`` now describe.
+
+Determinism
+-----------
+
+r30 and r31 came out the same. Their databases after every stage, 6_final included, and their Liberty models are equal byte for byte. Their SPEF files differ only in the ``*DATE`` line, and their GDS files only in the time stamps of the library and structure records (522 structures). Sign-off on r31, run after r30's Liberty models had been committed to ``views/``, passed its rebuilt check (``PASS  rebuilt      4 of 4 items passed``) and its record check against r28's figures. Up to detailed routing r30 is also byte for byte the same as run r29 (a clean rebuild of ab01e53). The clock step orders its capture-flop edits by name since commit 9df4ca7, so from there on r30 differs from r29 and r28, and its Liberty models differ from r28's in 28 to 43 constraint entries a corner (the five that sign-off lists for each corner by 0.004 to 0.018 ns). The abstract LEF is unchanged.
+
+Router short
+------------
+
+Both clean rebuilds failed sign-off on routing and LVS with the same short:
+
+::
+
+    FAIL  routing      4 of 6 items passed
+            fail shorts: 1 shorts: VDD to net7572 on Metal4 at 1299.840 90.720 um
+    FAIL  lvs          12 of 13 items passed
+            fail shorts: 1 shorts: VDD [_104800_/VDD (1832.40, 323.19)] with net7572 [fanout7580/X (1274.40, 141.75)]
+
+``net7572`` is a scan-enable branch to eight flops of the ratio unit. The router took it vertically on Metal4 from y = 85.26 to 95.34 um at x = 1299.84 um, through the VDD via stack that joins the Metal1 rail at y = 90.72 um to the TopMetal1 stripe above it (its Metal4 pad spans x = 1297.27 to 1302.89 um). The short first appears in the last round's first pass, which left 8 violations (18 after the third repair round, on other nets). Each later pass reduced the count, but its router gave up on this one in its stubborn-tile iterations and reported it:
+
+::
+
+    5_9_eco:   [INFO DRT-0199]   Number of violations = 1.
+               Viol/Layer      Metal4
+               Short                1
+
+The flow read the count only to pick nets for the next pass, and the third pass was the last, so 6_final and the GDS carried the short. Commit c449e48 adds a stage, ``5_10_repair``, before the fill. It takes the wires off every signal net that passes within 3 um of a violation that the last pass left, routes them again from new guides, doubles the window for each further round up to three, and stops the flow with an error if a violation or an unrouted net remains. On r30's last pass one round was enough:
+
+::
+
+    5_10_repair: 1 router violations in 5_9_eco
+    5_10_repair: round 0, 25 nets within 3.0 um of a violation routed again
+    [INFO DRT-0199]   Number of violations = 0.
+    5_10_repair: no router violations after 1 rounds
+
+Sign-off
+--------
+
+Run r32 is r30's build folder with the stages from ``5_10_repair`` on made again by the scripts of commit c449e48, then ``make handoff``. Its Liberty models went into ``views/``. ``signoff run signoff/larch_hdrc.toml -j 8 --record``, out ``build/signoff/r32``:
+
+::
+
+    PASS  routing      6 of 6 items passed, 918 s
+    PASS  lvs          13 of 13 items passed, 1344 s
+    OPEN  mutants      1 of 2 items passed, 1180 s
+    SIGNOFF OPEN larch_hdrc (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
+
+The mutants bar reads 83.3%, because mutant 33's proof was cut off again, as in the sign-off of r30 and r31. It stands under its ``tool:`` row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - r28
+     - r30 and r31
+     - r32
+   * - Setup at slow
+     - +0.055 ns
+     - +0.051 ns
+     - +0.051 ns
+   * - Hold at fast
+     - +0.036 ns
+     - +0.041 ns
+     - +0.041 ns
+   * - Port skew, capture and func
+     - 0.480, 0.476 ns
+     - 0.485, 0.480 ns
+     - 0.485, 0.480 ns
+   * - Router violations
+     - 0
+     - 1
+     - 0
+   * - Routing, LVS
+     - pass
+     - fail (one short)
+     - pass
+   * - Cell area
+     - 1,197,568 um2
+     - 1,197,515 um2
+     - 1,197,515 um2
+   * - Power at typical
+     - 206.4 mW
+     - 206.4 mW
+     - 206.4 mW
+
+Not done
+--------
+
+r32 is not one ``make signoff`` pass from a clean clone: its stages up to the last repair pass are r30's, which r31 repeated exactly, and its last stages were made by the scripts of the next commit. A clean rebuild of the current main takes about four hours on this machine with nothing beside it (r30 took 240 minutes next to r31) and has not been run. The kit's extra DRC rules were not run on r32.

@@ -2,41 +2,41 @@
 
 Larch-HDRC is the dual-gain HDR fusion and raw compression block of a cinema camera sensor-interface chip. It takes four dual-gain pixels a cycle from the sensor receiver, removes the black level of each column, applies per-column gains, fuses high and low gain into one 12-bit log-encoded value per pixel, predicts and quantizes every pixel, and packs length-limited Golomb-Rice codes into 128-bit words for the frame writer. It is one flat block in IHP SG13G2 with fifteen SRAM macros, a 100 MHz core clock and an AXI4-Lite control port at 50 MHz.
 
-![Routed design, run r28: the pipeline in the south band, Metal5 in red, TopMetal1 in blue](runs/layout.png)
+![Routed design, run r32: the pipeline in the south band, Metal5 in red, TopMetal1 in blue](runs/layout.png)
 
 ## Status
 
-The main branch holds a mended receiver (commit 7e2599f): a frame now ends whenever `pix_fv` is low in any of the four cycles after a line, and a frame start waits until 32 cycles after the last valid cycle. Run r28 lays it out, and it is **not signed off**. Sign-off on r28 gives SIGNOFF OPEN: every check passes in every mode and corner except the mutants bar, which stands under its `tool:` row. Every project check passes except current density on the Metal1 rails, also under a `tool:` row ([runs/r27_macro_lead.rst](runs/r27_macro_lead.rst)). Run r28 was made by the scripts of commit 78aa29c, restarting from earlier runs' databases. `make signoff` on a clean clone of commit ab01e53 (run r29) rebuilt every stage to the third repair round exactly, but its last round took its edits in another order, so its Liberty model differed from the committed one in one entry and sign-off failed its rebuilt check. Commit 9df4ca7 makes that order follow names. `make signoff` has not been run on a clean clone of the current main.
+The main branch holds a mended receiver (commit 7e2599f): a frame now ends whenever `pix_fv` is low in any of the four cycles after a line, and a frame start waits until 32 cycles after the last valid cycle. Run r32 lays it out, and it is **not signed off**. Sign-off on r32 gives SIGNOFF OPEN: every check passes in every mode and corner except the mutants bar, which stands under its `tool:` row. Every project check passes except current density on the Metal1 rails, also under a `tool:` row ([runs/r30_clean_rebuild.rst](runs/r30_clean_rebuild.rst)). `make signoff` on two clean clones of commit b47863a (runs r30 and r31) gave the same databases byte for byte, and sign-off on r31 passed its rebuilt check against r30's committed views. Both failed sign-off on one router short that the last repair pass had left. Commit c449e48 adds a route repair stage for such violations, and run r32 is r30's build made again from that stage on. `make signoff` has not been run on a clean clone of the current main.
 
 **Release 1.0**, commit dd631ab with the earlier receiver, is the last signed-off design. Run r24 built it with `make signoff` from a clean clone, and sign-off gives **SIGNOFF PASS** in every mode and corner, with `--release` too ([runs/r24_release.rst](runs/r24_release.rst)).
 
 ## Targets
 
-The table gives run r28's figures. Those marked sign-off come from `signoff run signoff/larch_hdrc.toml -j 10 --record` on r28, one invocation of every check, as written to `runs/signoff.csv`. The rest come from the project's checks on the same layout and sign-off's extraction.
+The table gives run r32's figures. Those marked sign-off come from `signoff run signoff/larch_hdrc.toml -j 8 --record` on r32, one invocation of every check, as written to `runs/signoff.csv`. The rest come from the project's checks on the same layout and sign-off's extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at slow 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 in every mode | +0.055 ns (sign-off; the ratio divider's remainder in `func`, `capture` and `mbist`), recovery of `rst_n` in capture +0.257 ns | r28 |
-| Hold at slow and fast, 50 ps uncertainty | slack >= 0 in every mode | +0.036 ns at fast (sign-off) | r28 |
-| Scan enable, shift at 40 ns | timed, slack >= 0 | setup +23.0 ns, hold +1.02 ns slow and +0.29 ns fast from `scan_en` (`make scan-enable-report`) | r28 |
-| Port registers near the mean clock arrival | 0.5 ns (1.2 ns in shift) | 0.480 ns in capture, 0.476 ns in func and mbist, 0.548 ns in shift (sign-off) | r28 |
-| Macro clock ahead of its capture flops | >= 0.8 ns after OCV | 0.947 ns at FIFO macro 0, 0.974 ns at FIFO macro 1, 1.059 ns or more at every other macro (`make clock-report`) | r28 |
-| Register clock skew | <= 1.0 ns | 0.903 ns on `clk` (limit 1.0), 0.282 ns on `axi_clk` (limit 0.4) at slow (`make clock-report`) | r28 |
-| Sustained line rate, peak workload | <= 1,056 cycles a line | 1,056 (`FIGURE line_cycles`, sign-off) | r28 |
+| Setup at slow 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 in every mode | +0.051 ns (sign-off; the ratio divider's remainder in `func`, `capture` and `mbist`), recovery of `rst_n` in capture +0.263 ns | r32 |
+| Hold at slow and fast, 50 ps uncertainty | slack >= 0 in every mode | +0.041 ns at fast (sign-off) | r32 |
+| Scan enable, shift at 40 ns | timed, slack >= 0 | setup +23.0 ns, hold +1.01 ns slow and +0.29 ns fast from `scan_en` (`make scan-enable-report`) | r32 |
+| Port registers near the mean clock arrival | 0.5 ns (1.2 ns in shift) | 0.485 ns in capture, 0.480 ns in func and mbist, 0.552 ns in shift (sign-off) | r32 |
+| Macro clock ahead of its capture flops | >= 0.8 ns after OCV | 0.938 ns at FIFO macro 0, 0.977 ns at FIFO macro 1, 1.029 ns or more at every other macro (`make clock-report`) | r32 |
+| Register clock skew | <= 1.0 ns | 0.902 ns on `clk` (limit 1.0), 0.274 ns on `axi_clk` (limit 0.4) at slow (`make clock-report`) | r32 |
+| Sustained line rate, peak workload | <= 1,056 cycles a line | 1,056 (`FIGURE line_cycles`, sign-off) | r32 |
 | Rate turnaround | <= 24 cycles | asserted in the RTL in every bench run | bench |
-| Logic cells | about 31,000 (planned 62,000 in the limits) | 54,462 at `COEF_WIDTH` 10 (sign-off; the specification's Size section says why) | r28 |
-| Outline | die <= 8,405,600 um2, about 2:1, 53% | 8,405,578 um2, 2.00:1, 53.9% (sign-off) | r28 |
-| Static IR drop a rail at peak | <= 1.6% | 1.21% on VDD, 1.01% on VSS (sign-off); 1.52% and 1.27% at 1.25 x peak (`views/grid_report.rst`) | r28 |
-| Current density at 1.25 x peak | <= 70% of the LEF limit | Metal2 to TopMetal1 and every via pass, at most 76% of the bar (VDD Metal5); Metal1 rails 0.415 and 0.329 mA/um against 0.7 (`make rail-current`) | r28 |
-| Slew, load and fanout | Liberty limits | met at every corner (sign-off) | r28 |
-| Routing, DRC and LVS | clean | clean (sign-off); the kit's extra DRC rules, left out of the configuration as at a release, pass in a DRC run of their own | r28 |
-| Power at the peak workload | | 206.4 mW at typical (sign-off; macro access power from typical Liberty energies, an estimate) | r28 |
+| Logic cells | about 31,000 (planned 62,000 in the limits) | 54,462 at `COEF_WIDTH` 10 (sign-off; the specification's Size section says why) | r32 |
+| Outline | die <= 8,405,600 um2, about 2:1, 53% | 8,405,578 um2, 2.00:1, 53.9% (sign-off) | r32 |
+| Static IR drop a rail at peak | <= 1.6% | 1.21% on VDD, 1.01% on VSS (sign-off); 1.52% and 1.27% at 1.25 x peak (`views/grid_report.rst`) | r32 |
+| Current density at 1.25 x peak | <= 70% of the LEF limit | Metal2 to TopMetal1 and every via pass, at most 76% of the bar (VDD Metal5); Metal1 rails 0.415 and 0.328 mA/um against 0.7 (`make rail-current`) | r32 |
+| Slew, load and fanout | Liberty limits | met at every corner (sign-off) | r32 |
+| Routing, DRC and LVS | clean | clean (sign-off); the kit's extra DRC rules, left out of the configuration as at a release, passed in a DRC run of their own on r28 and were not run on r32 | r32 |
+| Power at the peak workload | | 206.4 mW at typical (sign-off; macro access power from typical Liberty energies, an estimate) | r32 |
 
 ## Open
 
-- Mutants: the bar (85%) is met only when sign-off proves mutant 33 equivalent, and it writes that proof's model in one of two forms from run to run, of which one is cut off at its CPU limit (83.3% then). It passed in r23b's sign-off and in CI on a clean clone of commit 828db48, and failed in the sign-off of r25c, r26b, r27, r28 and r29. Pending row with a `tool:` reason; no own check stands in ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
-- Current density, Metal1 rails in sign-off's current file: 1.024 and 1.038 mA/um against 0.7 on r28, because the IR tool shorts the rail under each cell. Pending row with a `tool:` reason; `make rail-current` stands in and passes at 59% ([runs/r22_rebuild.rst](runs/r22_rebuild.rst), specification, section Floorplan).
-- Rebuild: `make signoff` on a clean clone of the current main has not been run, so r28 is not shown to come from the committed scripts in one pass ([runs/r27_macro_lead.rst](runs/r27_macro_lead.rst)).
+- Mutants: the bar (85%) is met only when sign-off proves mutant 33 equivalent, and it writes that proof's model in one of two forms from run to run, of which one is cut off at its CPU limit (83.3% then). It passed in r23b's sign-off and in CI on a clean clone of commit 828db48, and failed in the sign-off of r25c, r26b, r27, r28, r29, r30, r31 and r32. Pending row with a `tool:` reason; no own check stands in ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
+- Current density, Metal1 rails in sign-off's current file: 1.024 and 1.038 mA/um against 0.7 on r32, because the IR tool shorts the rail under each cell. Pending row with a `tool:` reason; `make rail-current` stands in and passes at 59% ([runs/r22_rebuild.rst](runs/r22_rebuild.rst), specification, section Floorplan).
+- Rebuild: `make signoff` on a clean clone of the current main has not been run. r32's stages up to the last repair pass come from clean rebuilds of b47863a (r30, repeated exactly by r31), and only its route repair stage, fill, GDS and views were made by the current scripts ([runs/r30_clean_rebuild.rst](runs/r30_clean_rebuild.rst)).
 - Fill and density: the GDS has no fill, so the kit's density rules find every metal layer and Activ below their minimum (run r22's layout); fill is left to the chip (integration notes).
 
 ## Tools
@@ -52,7 +52,7 @@ The project needs the tools installed on its build machine: `signoff` (the proje
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make place` | Synthesis, floorplan, scan, grid, placement and repair into `build/flow/` |
 | `make ci-flow` | The flow through placement with its checks, the floorplan and scan check, early sign-off and the four-state simulation |
-| `make cts`, `make route`, `make eco`, `make route-report`, `make gds` | Later stages of the flow. `make eco` corrects the clock tree, repairs slew, load, setup and hold in three rounds, each on the extraction of the routed wires before it, and ends with three passes of a last round that times on the extraction alone, routing again only what changed; `make route-report` reports timing and slew on the repaired layout's extraction, with sign-off's capacitance scale at each corner |
+| `make cts`, `make route`, `make eco`, `make finish`, `make route-report`, `make gds` | Later stages of the flow. `make eco` corrects the clock tree, repairs slew, load, setup and hold in three rounds, each on the extraction of the routed wires before it, and ends with three passes of a last round that times on the extraction alone, routing again only what changed, and `make finish` routes again the nets near any violation that the last pass's router left; `make route-report` reports timing and slew on the repaired layout's extraction, with sign-off's capacitance scale at each corner |
 | `make signoff` | Every stage to GDS, the hand-off views, the whole sign-off run into `build/signoff/full/` and the project's own checks |
 | `make checks` | Scan shift through every chain on the final netlist, clock report, current density, rail current and the grid report, each first rejecting its bad case |
 | `make four-state` | Icarus run in which no control output is unknown after reset |
@@ -75,5 +75,5 @@ CI runs `.ci/run`, which calls `make model`, `make test` and `make ci-flow`. On 
 | `flow/` | Tcl flow, one script a stage, driven by `flow/flow.mk` |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration and the locked limits |
-| `views/` | Committed hand-off views (abstract LEF, Liberty models) and the grid report of run r28 |
+| `views/` | Committed hand-off views (abstract LEF, Liberty models) and the grid report of run r32 |
 | `runs/` | Run table, run records, pictures, and `signoff.csv`, the main sign-off figures as written by `signoff run --record` |
