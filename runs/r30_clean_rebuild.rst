@@ -49,7 +49,7 @@ Run r32 is r30's build folder with the stages from ``5_10_repair`` on made again
     OPEN  mutants      1 of 2 items passed, 1180 s
     SIGNOFF OPEN larch_hdrc (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
 
-The mutants bar reads 83.3%, because mutant 33's proof was cut off again, as in the sign-off of r30 and r31. It stands under its ``tool:`` row.
+The mutants bar reads 83.3%, because mutant 33's proof was cut off again, as in the sign-off of r30 and r31. It stands under its ``tool:`` row. The kit's extra DRC rules, left out of the configuration as at a release, pass on r32's GDS in a DRC run of their own (a second project root with ``extra_rules = true``, ``--only drc -j 4``, 4,868 s). Density was not checked, since the GDS has no fill.
 
 .. list-table::
    :header-rows: 1
@@ -90,4 +90,4 @@ The mutants bar reads 83.3%, because mutant 33's proof was cut off again, as in 
 Not done
 --------
 
-r32 is not one ``make signoff`` pass from a clean clone: its stages up to the last repair pass are r30's, which r31 repeated exactly, and its last stages were made by the scripts of the next commit. A clean rebuild of the current main takes about four hours on this machine with nothing beside it (r30 took 240 minutes next to r31) and has not been run. The kit's extra DRC rules were not run on r32.
+r32 is not one ``make signoff`` pass from a clean clone: its stages up to the last repair pass are r30's, which r31 repeated exactly, and its last stages were made by the scripts of the next commit. A clean rebuild of the current main takes about four hours on this machine with nothing beside it (r30 took 240 minutes next to r31) and has not been run.
