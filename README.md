@@ -54,6 +54,7 @@ The project needs the tools installed on its build machine: `signoff` (the proje
 | `make ci-flow` | The flow through placement with its checks, the floorplan and scan check, early sign-off and the four-state simulation |
 | `make cts`, `make route`, `make eco`, `make finish`, `make route-report`, `make gds` | Later stages of the flow. `make eco` corrects the clock tree, repairs slew, load, setup and hold in three rounds, each on the extraction of the routed wires before it, and ends with three passes of a last round that times on the extraction alone, routing again only what changed, and `make finish` routes again the nets near any violation that the last pass's router left; `make route-report` reports timing and slew on the repaired layout's extraction, with sign-off's capacitance scale at each corner |
 | `make signoff` | Every stage to GDS, the hand-off views, the whole sign-off run into `build/signoff/full/` and the project's own checks |
+| `make repair-bad` | Runs the route repair stage on its bad case (every routing layer obstructed over one cell of the last pass's database) and requires it to stop with its error, about an hour |
 | `make checks` | Scan shift through every chain on the final netlist, clock report, current density, rail current and the grid report, each first rejecting its bad case |
 | `make four-state` | Icarus run in which no control output is unknown after reset |
 | `make handoff` | Abstract LEF, netlists, SPEF, SDC of each mode and Liberty models of the final layout; `make signoff` builds them too |
