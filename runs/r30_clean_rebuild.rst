@@ -99,7 +99,29 @@ The mutants bar reads 83.3%, because mutant 33's proof was cut off again, as in 
      - 206.4 mW
      - 206.4 mW
 
+Clean rebuild of the route repair stage
+---------------------------------------
+
+Run r33 is ``make signoff`` on a clean clone of commit 6d92365 with an empty build folder and an empty home folder, at 8 threads, with the machine otherwise idle for its last two hours (193 minutes in all). Its 25 databases, from synthesis to ``6_final``, the DEF, the abstract LEF and the three Liberty models are equal to r32's byte for byte, and its GDS differs only in the time stamps of the library and its 522 structures. The repair stage took the same single round:
+
+::
+
+    5_10_repair: 1 router violations in 5_9_eco
+    5_10_repair: round 0, 25 nets within 3.0 um of a violation routed again
+    5_10_repair: no router violations after 1 rounds
+
+Its sign-off (out ``build/signoff/full``, without ``--record``) passed the rebuilt check against the committed views and gives the same verdict as r32:
+
+::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    OPEN  mutants      1 of 2 items passed, 960 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent)
+    SIGNOFF OPEN larch_hdrc (not signed off): 29 passed; open: mutants; not applicable: lock, frozen, levels, faults
+
+Every figure in its ``report.json`` equals r32's except the bench's simulation time. The lock check is not applicable there because a clone outside the project's folder has no locked limits beside it; ``signoff lock`` in the project's checkout passes. The project's checks that ``make signoff`` runs afterwards give r32's figures: scan shift through 8 chains, four-state, clock report (lead 0.938 ns at FIFO macro 0, skew 0.902 and 0.274 ns), rail current (0.415 and 0.328 mA/um), the grid report (equal to ``views/grid_report.rst`` but for the run named in it) and the scan-enable report pass. Current density fails on the Metal1 rails (1.024 and 1.038 mA/um), as it does under its ``tool:`` row, so ``make signoff`` ends with an error from make after the sign-off's OPEN verdict.
+
 Not done
 --------
 
-r32 is not one ``make signoff`` pass from a clean clone: its stages up to the last repair pass are r30's, which r31 repeated exactly, and its last stages were made by the scripts of the next commit. A clean rebuild of the current main takes about four hours on this machine with nothing beside it (r30 took 240 minutes next to r31) and has not been run.
+The mutants bar stays open under its ``tool:`` row, and current density on the Metal1 rails under its own, so the layout is not signed off.

@@ -6,13 +6,13 @@ Larch-HDRC is the dual-gain HDR fusion and raw compression block of a cinema cam
 
 ## Status
 
-The main branch holds a mended receiver (commit 7e2599f): a frame now ends whenever `pix_fv` is low in any of the four cycles after a line, and a frame start waits until 32 cycles after the last valid cycle. Run r32 lays it out, and it is **not signed off**. Sign-off on r32 gives SIGNOFF OPEN: every check passes in every mode and corner except the mutants bar, which stands under its `tool:` row. Every project check passes except current density on the Metal1 rails, also under a `tool:` row ([runs/r30_clean_rebuild.rst](runs/r30_clean_rebuild.rst)). `make signoff` on two clean clones of commit b47863a (runs r30 and r31) gave the same databases byte for byte, and sign-off on r31 passed its rebuilt check against r30's committed views. Both failed sign-off on one router short that the last repair pass had left. Commit c449e48 adds a route repair stage for such violations, and run r32 is r30's build made again from that stage on. `make signoff` has not been run on a clean clone of the current main.
+The main branch holds a mended receiver (commit 7e2599f): a frame now ends whenever `pix_fv` is low in any of the four cycles after a line, and a frame start waits until 32 cycles after the last valid cycle. Its layout is **not signed off**. `make signoff` on a clean clone of commit 6d92365 (run r33, 193 minutes at 8 threads) rebuilds run r32, with every database and Liberty model equal byte for byte, and sign-off gives SIGNOFF OPEN on both: every check passes in every mode and corner except the mutants bar, which stands under its `tool:` row. Every project check passes except current density on the Metal1 rails, also under a `tool:` row, so `make signoff` ends with an error from that check ([runs/r30_clean_rebuild.rst](runs/r30_clean_rebuild.rst)). Later commits add the route repair stage's bad case (`make repair-bad`) and change no stage of the flow.
 
 **Release 1.0**, commit dd631ab with the earlier receiver, is the last signed-off design. Run r24 built it with `make signoff` from a clean clone, and sign-off gives **SIGNOFF PASS** in every mode and corner, with `--release` too ([runs/r24_release.rst](runs/r24_release.rst)).
 
 ## Targets
 
-The table gives run r32's figures. Those marked sign-off come from `signoff run signoff/larch_hdrc.toml -j 8 --record` on r32, one invocation of every check, as written to `runs/signoff.csv`. The rest come from the project's checks on the same layout and sign-off's extraction.
+The table gives run r32's figures, which run r33 repeats. Those marked sign-off come from `signoff run signoff/larch_hdrc.toml -j 8 --record` on r32, one invocation of every check, as written to `runs/signoff.csv`. The rest come from the project's checks on the same layout and sign-off's extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -34,9 +34,9 @@ The table gives run r32's figures. Those marked sign-off come from `signoff run 
 
 ## Open
 
-- Mutants: the bar (85%) is met only when sign-off proves mutant 33 equivalent, and it writes that proof's model in one of two forms from run to run, of which one is cut off at its CPU limit (83.3% then). It passed in r23b's sign-off and in CI on a clean clone of commit 828db48, and failed in the sign-off of r25c, r26b, r27, r28, r29, r30, r31 and r32. Pending row with a `tool:` reason; no own check stands in ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
+- Mutants: the bar (85%) is met only when sign-off proves mutant 33 equivalent, and it writes that proof's model in one of two forms from run to run, of which one is cut off at its CPU limit (83.3% then). It passed in r23b's sign-off and in CI on a clean clone of commit 828db48, and failed in the sign-off of r25c, r26b, r27, r28, r29, r30, r31, r32 and r33. Pending row with a `tool:` reason; no own check stands in ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
 - Current density, Metal1 rails in sign-off's current file: 1.024 and 1.038 mA/um against 0.7 on r32, because the IR tool shorts the rail under each cell. Pending row with a `tool:` reason; `make rail-current` stands in and passes at 59% ([runs/r22_rebuild.rst](runs/r22_rebuild.rst), specification, section Floorplan).
-- Rebuild: `make signoff` on a clean clone of the current main has not been run. r32's stages up to the last repair pass come from clean rebuilds of b47863a (r30, repeated exactly by r31), and only its route repair stage, fill, GDS and views were made by the current scripts ([runs/r30_clean_rebuild.rst](runs/r30_clean_rebuild.rst)).
+- Route repair stage: its error on violations left after three rounds fires on its bad case (`make repair-bad`); its error on a net left without wires has no bad case and has not been seen to fire.
 - Fill and density: the GDS has no fill, so the kit's density rules find every metal layer and Activ below their minimum (run r22's layout); fill is left to the chip (integration notes).
 
 ## Tools
