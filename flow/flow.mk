@@ -118,20 +118,26 @@ $(FLOW_BUILD)/5_10_repair.odb: export REPAIR_STAGE = 5_10_repair
 $(FLOW_BUILD)/5_10_repair.odb: $(FLOW_BUILD)/5_9_eco.odb flow/route_repair.tcl
 	$(call run_openroad,flow/route_repair.tcl,5_10_repair)
 
-# the repair stage must stop when it cannot route a violation away: its bad case obstructs every
-# routing layer over one cell of the last pass's database. It takes about an hour, so signoff
-# leaves it out.
+# the repair stage must stop on a net without wires and when it cannot route a violation away.
+# The second bad case obstructs every routing layer over one cell of the last pass's database
+# and takes about an hour, so signoff leaves the target out.
 .PHONY: repair-bad
 repair-bad: $(FLOW_BUILD)/5_9_eco.odb
-	$(OPENROAD) -no_init -exit tests/cases/repair_blocked.tcl > $(FLOW_BUILD)/5_9_eco_blocked.log 2>&1 || \
-	  { tail -n 20 $(FLOW_BUILD)/5_9_eco_blocked.log; exit 1; }
-	@if REPAIR_INPUT=5_9_eco_blocked REPAIR_STAGE=5_10_repair_blocked \
-	    $(OPENROAD) -no_init -exit flow/route_repair.tcl > $(FLOW_BUILD)/5_10_repair_blocked.log 2>&1; then \
-	  echo "route repair passed the blocked case"; exit 1; \
-	fi
-	@grep "router violations left after 3 rounds" $(FLOW_BUILD)/5_10_repair_blocked.log || \
-	  { tail -n 20 $(FLOW_BUILD)/5_10_repair_blocked.log; echo "route repair failed on the blocked case for another reason"; exit 1; }
-	@echo "route repair stops on the blocked case"
+	@for case in unrouted blocked; do \
+	  $(OPENROAD) -no_init -exit tests/cases/repair_$$case.tcl > $(FLOW_BUILD)/5_9_eco_$$case.log 2>&1 || \
+	    { tail -n 20 $(FLOW_BUILD)/5_9_eco_$$case.log; exit 1; }; \
+	  if REPAIR_INPUT=5_9_eco_$$case REPAIR_STAGE=5_10_repair_$$case \
+	      $(OPENROAD) -no_init -exit flow/route_repair.tcl > $(FLOW_BUILD)/5_10_repair_$$case.log 2>&1; then \
+	    echo "route repair passed the $$case case"; exit 1; \
+	  fi; \
+	  case $$case in \
+	    unrouted) expected="1 nets without wires after the router" ;; \
+	    blocked) expected="router violations left after 3 rounds" ;; \
+	  esac; \
+	  grep "$$expected" $(FLOW_BUILD)/5_10_repair_$$case.log || \
+	    { tail -n 20 $(FLOW_BUILD)/5_10_repair_$$case.log; echo "route repair failed on the $$case case for another reason"; exit 1; }; \
+	  echo "route repair stops on the $$case case"; \
+	done
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_10_repair.odb $(FLOW_BUILD)/5_9_eco_extracted.rpt flow/finish.tcl
 	$(call run_openroad,flow/finish.tcl,6_final)

@@ -36,7 +36,6 @@ The table gives run r32's figures, which run r33 repeats. Those marked sign-off 
 
 - Mutants: the bar (85%) is met only when sign-off proves mutant 33 equivalent, and it writes that proof's model in one of two forms from run to run, of which one is cut off at its CPU limit (83.3% then). It passed in r23b's sign-off and in CI on a clean clone of commit 828db48, and failed in the sign-off of r25c, r26b, r27, r28, r29, r30, r31, r32 and r33. Pending row with a `tool:` reason; no own check stands in ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
 - Current density, Metal1 rails in sign-off's current file: 1.024 and 1.038 mA/um against 0.7 on r32, because the IR tool shorts the rail under each cell. Pending row with a `tool:` reason; `make rail-current` stands in and passes at 59% ([runs/r22_rebuild.rst](runs/r22_rebuild.rst), specification, section Floorplan).
-- Route repair stage: its error on violations left after three rounds fires on its bad case (`make repair-bad`); its error on a net left without wires has no bad case and has not been seen to fire.
 - Fill and density: the GDS has no fill, so the kit's density rules find every metal layer and Activ below their minimum (run r22's layout); fill is left to the chip (integration notes).
 
 ## Tools
@@ -54,7 +53,7 @@ The project needs the tools installed on its build machine: `signoff` (the proje
 | `make ci-flow` | The flow through placement with its checks, the floorplan and scan check, early sign-off and the four-state simulation |
 | `make cts`, `make route`, `make eco`, `make finish`, `make route-report`, `make gds` | Later stages of the flow. `make eco` corrects the clock tree, repairs slew, load, setup and hold in three rounds, each on the extraction of the routed wires before it, and ends with three passes of a last round that times on the extraction alone, routing again only what changed, and `make finish` routes again the nets near any violation that the last pass's router left; `make route-report` reports timing and slew on the repaired layout's extraction, with sign-off's capacitance scale at each corner |
 | `make signoff` | Every stage to GDS, the hand-off views, the whole sign-off run into `build/signoff/full/` and the project's own checks |
-| `make repair-bad` | Runs the route repair stage on its bad case (every routing layer obstructed over one cell of the last pass's database) and requires it to stop with its error, about an hour |
+| `make repair-bad` | Runs the route repair stage on its two bad cases (one net's wires taken off the last pass's database, and every routing layer obstructed over one cell of it) and requires each to stop with its error, about an hour |
 | `make checks` | Scan shift through every chain on the final netlist, clock report, current density, rail current and the grid report, each first rejecting its bad case |
 | `make four-state` | Icarus run in which no control output is unknown after reset |
 | `make handoff` | Abstract LEF, netlists, SPEF, SDC of each mode and Liberty models of the final layout; `make signoff` builds them too |
