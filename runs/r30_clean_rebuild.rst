@@ -37,17 +37,17 @@ The flow read the count only to pick nets for the next pass, and the third pass 
     [INFO DRT-0199]   Number of violations = 0.
     5_10_repair: no router violations after 1 rounds
 
-That run never reached the stage's error. Commit 5d0a1b1 gives the stage a bad case, ``tests/cases/repair_blocked.tcl``, which puts routing obstructions on Metal2 to TopMetal1 over the nand2 cell nearest the core's centre in r32's ``5_9_eco`` and lists a violation there. ``make repair-bad`` on it, at 4 threads beside another run, took 62 minutes and passed, because the stage stopped as required:
+That run never reached the stage's errors. ``make repair-bad`` (commits 5d0a1b1 and f5faedd) gives the stage two bad cases made from r32's ``5_9_eco``. ``tests/cases/repair_unrouted.tcl`` takes the wires off one two-pin signal net and lists no violation. ``tests/cases/repair_blocked.tcl`` puts routing obstructions on Metal2 to TopMetal1 over the nand2 cell nearest the core's centre and lists a violation there. The target, at 4 threads beside another run, took 65 minutes and passed, because the stage stopped on each case as required:
 
 ::
 
+    Error: route_repair.tcl, 97 5_10_repair_unrouted: 1 nets without wires after the router
+    route repair stops on the unrouted case
     5_10_repair_blocked: round 0, 15 nets within 3.0 um of a violation routed again
     5_10_repair_blocked: round 1, 87 nets within 6.0 um of a violation routed again
     5_10_repair_blocked: round 2, 332 nets within 12.0 um of a violation routed again
     Error: route_repair.tcl, 85 5_10_repair_blocked: 54 router violations left after 3 rounds
     route repair stops on the blocked case
-
-The unrouted-net error after the last round has no bad case and has not been seen to fire.
 
 Sign-off
 --------
