@@ -102,7 +102,7 @@ The mutants bar reads 83.3%, because mutant 33's proof was cut off again, as in 
 Clean rebuild of the route repair stage
 ---------------------------------------
 
-Run r33 is ``make signoff`` on a clean clone of commit 6d92365 with an empty build folder and an empty home folder, at 8 threads, with the machine otherwise idle for its last two hours (193 minutes in all). Its 25 databases, from synthesis to ``6_final``, the DEF, the abstract LEF and the three Liberty models are equal to r32's byte for byte, and its GDS differs only in the time stamps of the library and its 522 structures. The repair stage took the same single round:
+Run r33 is ``make signoff`` on a clean clone of commit 6d92365 with an empty build folder and an empty home folder, at 8 threads (193 minutes, about two hours of them beside runs of 4 threads). Its 25 databases, from synthesis to ``6_final``, the DEF, the abstract LEF and the three Liberty models are equal to r32's byte for byte, and its GDS differs only in the time stamps of the library and its 522 structures. The repair stage took the same single round:
 
 ::
 
