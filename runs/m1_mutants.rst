@@ -68,30 +68,35 @@ The default draw still catches 25 of 30 (83.3% against 85%), and the bar is met 
 
 Sign-off's ``patience`` setting was tried as a fix and changes nothing here: with ``patience = 3`` the proof of mutant 33 still ran under ``prlimit --cpu=17``.
 
-Two forms of the proof model
-----------------------------
+Mutant 33's proof
+-----------------
 
-The load of the machine is not what decides mutant 33. Every run since r17b has read the same RTL (sign-off's ``mutants/rtl20.sv`` and ``mutated.v`` are byte for byte the same in all of them), yet the PDR proof that sign-off runs on its model of the mutant (``proofs/spread33.log``) opens in one of two ways, and only one of them finishes under its 17 s CPU limit:
+Sign-off writes two models of mutant 33 in turn to the same file (``proofs/spread33.blif``) and runs the same PDR proof on each, under a CPU limit of 17 s. The first ties 7,250 register bits to zero that the second keeps as state (8,157 latches against 15,407). ``proofs/spread33.log`` keeps the log of the last proof that ran. In r17b, r21d and r22 the first proof finished in 9.5 to 13.2 s, and that log opens at frame 6 and ends ``Property proved.``. In r20, r20b, r21g and every run from r25c on, the log is the second's, which opens at frame 2 and is cut off, so the first proof was cut off as well. The verdict therefore depends on how long the first proof takes against the limit.
+
+Both models were copied as sign-off wrote them, in a mutants run on commit 1195e2b (``--only design,mutants``, ``-j 4``, beside run r34's flow), and sign-off's own proof command was run again on each with a higher CPU limit:
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - First frame of the proof
-     - Verdict on mutant 33
-   * - r17b, r21d, r22 sign-off; ``make test`` on commit d905a35
-     - ``6 : 0 23 25 24 68 74 223``
-     - ``Property proved.`` in 9.5 to 13.2 s, equivalent
-   * - r20, r20b, r21g sign-off; ``patience = 3`` probe; ``make test`` on commit 430ca7b with the row below, on an idle machine
-     - ``2 : 0 180 55``
-     - cut off at frame 22 to 24, survivor
-   * - CI on commit 430ca7b
-     - not kept
-     - survivor, ``83.333 % (at least 85)``
+   * - Model
+     - CPU limit
+     - Result
+   * - first
+     - 17 s, as in sign-off
+     - cut off at frame 19
+   * - first
+     - 60 s
+     - cut off
+   * - first
+     - 300 s
+     - ``Property proved.  Time =    61.52 sec``, invariant of 2,487 clauses at frame 46
+   * - second
+     - 600 s
+     - cut off at frame 30, no verdict
 
-The form follows from how sign-off writes the model, which changes from run to run on the same inputs, so ``make test``, CI and a full sign-off each reach the bar about half the time. That last run had the machine to itself, which rules out load as the cause. This is a fault of the command and stands in ``signoff/pending`` under ``larch_hdrc:mutants:all`` with a reason that starts with ``tool:``. Sign-off prints a note and fails nothing when a ``tool:`` row's item passes (seen with a probe row on the design check), so the row holds in both cases. No test can take the place of the proof, because mutant 33 changes no output, and no own check stands in.
+The mutants check's help says that a mutant still undecided after about a minute is a survivor, and sign-off's help says that ``patience`` multiplies every tool's time-out. With ``patience = 5`` in a copy of the configuration, the proof still ran under ``prlimit --cpu=17`` (``patience = 3`` gave the same on an earlier version). The limit is a fault of the command and stands in ``signoff/pending`` under ``larch_hdrc:mutants:all`` with a reason that starts with ``tool:``. No test can take the place of the proof, because mutant 33 changes no output, and no own check stands in.
 
 Receiver frame start
 --------------------
 
-With the receiver of commit 7e2599f and the ``frame_boundary`` run, the draw over all modules is the same 30 as before (25 caught, 4 proved equivalent, survivors 3, 29, 30, 31 and 33, where 31 is now ``hdrc_rx.sv:65``), and mutant 33's proof was cut off again (``make test`` at ``-j 4`` beside a flow run, 83.3%). The draw in control logic took in the receiver's new ``settled`` (mutant 93, caught by ``fullscale``) and has one new survivor, mutant 97 (``hdrc_ratio.sv:214``), which sets the divider's step count to 16 instead of leaving it at 0 when the quotient is finished. The count is read only while the divider is busy, and every divide loads it with 16 at its start, so the mutant changes no output and no bench run can catch it. The control bar passes.
+With the receiver of commit 7e2599f and the ``frame_boundary`` run, the draw over all modules is the same 30 as before (25 caught, 4 proved equivalent, survivors 3, 29, 30, 31 and 33, where 31 is now ``hdrc_rx.sv:65``), and mutant 33's proof was cut off again (``make test`` at ``-j 4`` beside a flow run, 83.3%). The draw in control logic took in the receiver's new ``settled`` (mutant 93, caught by ``fullscale``) and has one new survivor, mutant 97 (``hdrc_ratio.sv:214``), which sets the divider's step count to 16 instead of leaving it at 0 when the quotient is finished. The count is read only while the divider is busy, and every divide loads it with 16 at its start, so the mutant changes no output and no bench run can catch it. The control bar passes. Three mutants runs on commit 1195e2b, on the build machine that run r34 used, gave the same draws and verdicts.

@@ -8,7 +8,7 @@ Larch-HDRC is the dual-gain HDR fusion and raw compression block of a cinema cam
 
 The main branch holds a mended receiver (commit 7e2599f): a frame now ends whenever `pix_fv` is low in any of the four cycles after a line, and a frame start waits until 32 cycles after the last valid cycle. Its layout is **not signed off**. `make signoff` on a clean clone of commit 6d92365 (run r33, 193 minutes at 8 threads) rebuilds run r32, with every database and Liberty model equal byte for byte, and sign-off gives SIGNOFF OPEN on both: every check passes in every mode and corner except the mutants bar, which stands under its `tool:` row. Every project check passes except current density on the Metal1 rails, also under a `tool:` row, so `make signoff` ends with an error from that check ([runs/r30_clean_rebuild.rst](runs/r30_clean_rebuild.rst)). Later commits add the route repair stage's bad case (`make repair-bad`) and change no stage of the flow.
 
-**Release 1.0**, commit dd631ab with the earlier receiver, is the last signed-off design. Run r24 built it with `make signoff` from a clean clone, and sign-off gives **SIGNOFF PASS** in every mode and corner, with `--release` too ([runs/r24_release.rst](runs/r24_release.rst)).
+**Release 1.0**, commit dd631ab with the earlier receiver, is the last signed-off design. Run r24 built it with `make signoff` from a clean clone, and sign-off gives **SIGNOFF PASS** in every mode and corner, with `--release` too ([runs/r24_release.rst](runs/r24_release.rst)). Its receiver has two faults at a frame boundary: a frame whose `pix_fv` rises again within four cycles of its last valid cycle gets no end, and a last line of up to about five valid cycles followed by the next rise takes the next frame's Restart and step.
 
 ## Targets
 
@@ -34,7 +34,7 @@ The table gives run r32's figures, which run r33 repeats. Those marked sign-off 
 
 ## Open
 
-- Mutants: the bar (85%) is met only when sign-off proves mutant 33 equivalent, and it writes that proof's model in one of two forms from run to run, of which one is cut off at its CPU limit (83.3% then). It passed in r23b's sign-off and in CI on a clean clone of commit 828db48, and failed in the sign-off of r25c, r26b, r27, r28, r29, r30, r31, r32 and r33. Pending row with a `tool:` reason; no own check stands in ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
+- Mutants: the bar (85%) is met only when sign-off proves mutant 33 (coder lane 0's clock gate held open, which changes no output) equivalent. Sign-off cuts that proof off at 17 s of CPU time on each of its two models of the mutant, and `patience`, which its help says multiplies every tool's time-out, leaves that limit as it is. Its own proof command proves the first model in 61.5 s once the limit is raised. With the proof cut off, the bar reads 83.3%. It failed in the sign-off of every run from r25c on. Pending row with a `tool:` reason; no own check stands in ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
 - Current density, Metal1 rails in sign-off's current file: 1.024 and 1.038 mA/um against 0.7 on r32, because the IR tool shorts the rail under each cell. Pending row with a `tool:` reason; `make rail-current` stands in and passes at 59% ([runs/r22_rebuild.rst](runs/r22_rebuild.rst), specification, section Floorplan).
 - Fill and density: the GDS has no fill, so the kit's density rules find every metal layer and Activ below their minimum (run r22's layout); fill is left to the chip (integration notes).
 
