@@ -526,6 +526,16 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 0 router violations; sign-off: routing, DRC (main rules) and LVS clean
      - 1,197,515 (routed)
      - 54,462
+   * - :doc:`r34 <r30_clean_rebuild>`
+     - 7e2599f
+     - ``make signoff`` on a clean clone of 1195e2b on a replaced build machine, 269 min: the abstract LEF and the Liberty models equal to the committed views (r32's) byte for byte; SIGNOFF OPEN (mutants, under its ``tool:`` row), rebuilt passes; own checks pass but current density (``tool:`` row)
+     - +0.051 (sign-off)
+     - 0
+     - +0.041 (sign-off)
+     - 51
+     - 0 router violations; sign-off: routing, DRC (main rules) and LVS clean
+     - 1,197,515 (routed)
+     - 54,462
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
 

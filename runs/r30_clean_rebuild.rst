@@ -121,7 +121,21 @@ Its sign-off (out ``build/signoff/full``, without ``--record``) passed the rebui
 
 Every figure in its ``report.json`` equals r32's except the bench's simulation time. The lock check is not applicable there because a clone outside the project's folder has no locked limits beside it; ``signoff lock`` in the project's checkout passes. The project's checks that ``make signoff`` runs afterwards give r32's figures: scan shift through 8 chains, four-state, clock report (lead 0.938 ns at FIFO macro 0, skew 0.902 and 0.274 ns), rail current (0.415 and 0.328 mA/um), the grid report (equal to ``views/grid_report.rst`` but for the run named in it) and the scan-enable report pass. Current density fails on the Metal1 rails (1.024 and 1.038 mA/um), as it does under its ``tool:`` row, so ``make signoff`` ends with an error from make after the sign-off's OPEN verdict.
 
+Rebuild on a replaced build machine
+-----------------------------------
+
+Run r34 is ``make signoff`` on a clean clone of commit 1195e2b, with an empty build folder and an empty home folder, at 8 threads, on a build machine that had replaced the one of r30 to r33 and held none of their results. It took 269 minutes, about 50 of them beside mutants runs of 4 jobs. The earlier databases were gone, so it was compared with what the project commits. The abstract LEF and the three Liberty models equal the committed views, which are r32's, byte for byte, and the grid report differs from the committed one only in the name of the run. No database, DEF or GDS is committed, so those were not compared. The repair stage took the same single round of 25 nets, and global routing the same overflow of 51. Sign-off gives the same verdict:
+
+::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    OPEN  mutants      1 of 2 items passed, 1062 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent)
+    SIGNOFF OPEN larch_hdrc (not signed off): 29 passed; open: mutants; not applicable: lock, frozen, levels, faults
+
+Its 13 figures in the form of ``runs/signoff.csv`` equal r32's to the six digits written there (setup +0.05082 ns, hold +0.040851 ns, 206.416 mW, 54,462 logic cells). The project's checks give r32's figures: scan shift through 8 chains, four-state, clock report (lead 0.938 ns at FIFO macro 0, skew 0.902 and 0.274 ns), rail current (0.415 and 0.328 mA/um), grid report and scan-enable report (setup 23.0 ns, hold 1.01 ns slow and 0.29 ns fast) pass. Current density fails on the Metal1 rails (1.024 and 1.038 mA/um) under its ``tool:`` row, so ``make signoff`` ends with an error from make after the OPEN verdict.
+
 Not done
 --------
 
-The mutants bar stays open under its ``tool:`` row, and current density on the Metal1 rails under its own, so the layout is not signed off.
+The mutants bar stays open under its ``tool:`` row, and current density on the Metal1 rails under its own, so the layout is not signed off. The kit's extra DRC rules were run on r32's GDS and not on r34's.

@@ -6,13 +6,13 @@ Larch-HDRC is the dual-gain HDR fusion and raw compression block of a cinema cam
 
 ## Status
 
-The main branch holds a mended receiver (commit 7e2599f): a frame now ends whenever `pix_fv` is low in any of the four cycles after a line, and a frame start waits until 32 cycles after the last valid cycle. Its layout is **not signed off**. `make signoff` on a clean clone of commit 6d92365 (run r33, 193 minutes at 8 threads) rebuilds run r32, with every database and Liberty model equal byte for byte, and sign-off gives SIGNOFF OPEN on both: every check passes in every mode and corner except the mutants bar, which stands under its `tool:` row. Every project check passes except current density on the Metal1 rails, also under a `tool:` row, so `make signoff` ends with an error from that check ([runs/r30_clean_rebuild.rst](runs/r30_clean_rebuild.rst)). Later commits add the route repair stage's bad case (`make repair-bad`) and change no stage of the flow.
+The main branch holds a mended receiver (commit 7e2599f): a frame now ends whenever `pix_fv` is low in any of the four cycles after a line, and a frame start waits until 32 cycles after the last valid cycle. No layout of it is signed off. `make signoff` on a clean clone of commit 1195e2b (run r34, 269 minutes at 8 threads on a replaced build machine) rebuilds the abstract LEF and the Liberty models of the committed views byte for byte, as run r33 did for every database of run r32. Sign-off gives SIGNOFF OPEN on r32, r33 and r34: every check passes in every mode and corner except the mutants bar, which stands under its `tool:` row. Every project check passes except current density on the Metal1 rails, also under a `tool:` row, so `make signoff` ends with an error from that check ([runs/r30_clean_rebuild.rst](runs/r30_clean_rebuild.rst)). Later commits change the documents and the text of a pending row, and no stage of the flow.
 
 **Release 1.0**, commit dd631ab with the earlier receiver, is the last signed-off design. Run r24 built it with `make signoff` from a clean clone, and sign-off gives **SIGNOFF PASS** in every mode and corner, with `--release` too ([runs/r24_release.rst](runs/r24_release.rst)). Its receiver has two faults at a frame boundary: a frame whose `pix_fv` rises again within four cycles of its last valid cycle gets no end, and a last line of up to about five valid cycles followed by the next rise takes the next frame's Restart and step.
 
 ## Targets
 
-The table gives run r32's figures, which run r33 repeats. Those marked sign-off come from `signoff run signoff/larch_hdrc.toml -j 8 --record` on r32, one invocation of every check, as written to `runs/signoff.csv`. The rest come from the project's checks on the same layout and sign-off's extraction.
+The table gives run r32's figures, which runs r33 and r34 repeat. Those marked sign-off come from `signoff run signoff/larch_hdrc.toml -j 8 --record` on r32, one invocation of every check, as written to `runs/signoff.csv`. The rest come from the project's checks on the same layout and sign-off's extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
