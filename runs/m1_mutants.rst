@@ -99,4 +99,4 @@ The mutants check's help says that a mutant still undecided after about a minute
 Receiver frame start
 --------------------
 
-With the receiver of commit 7e2599f and the ``frame_boundary`` run, the draw over all modules is the same 30 as before (25 caught, 4 proved equivalent, survivors 3, 29, 30, 31 and 33, where 31 is now ``hdrc_rx.sv:65``), and mutant 33's proof was cut off again (``make test`` at ``-j 4`` beside a flow run, 83.3%). The draw in control logic took in the receiver's new ``settled`` (mutant 93, caught by ``fullscale``) and has one new survivor, mutant 97 (``hdrc_ratio.sv:214``), which sets the divider's step count to 16 instead of leaving it at 0 when the quotient is finished. The count is read only while the divider is busy, and every divide loads it with 16 at its start, so the mutant changes no output and no bench run can catch it. The control bar passes. Three mutants runs on commit 1195e2b, on the build machine that run r34 used, gave the same draws and verdicts.
+With the receiver of commit 7e2599f and the ``frame_boundary`` run, the draw over all modules is the same 30 as before (25 caught, 4 proved equivalent, survivors 3, 29, 30, 31 and 33, where 31 is now ``hdrc_rx.sv:65``), and mutant 33's proof was cut off again (``make test`` at ``-j 4`` beside a flow run, 83.3%). The draw in control logic took in the receiver's new ``settled`` (mutant 93, caught by ``fullscale``) and has one new survivor, mutant 97 (``hdrc_ratio.sv:214``), which sets the divider's step count to 16 instead of leaving it at 0 when the quotient is finished. The count is read only while the divider is busy, and every divide loads it with 16 at its start, so the mutant changes no output and no bench run can catch it. The control bar passes. Four mutants runs on commit 1195e2b, on the build machine that run r34 used (one of them with ``patience = 5``), gave the same draws and verdicts.
