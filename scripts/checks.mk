@@ -8,7 +8,7 @@ GRID_RUN ?= the final layout in $(FLOW_BUILD)
 
 .PHONY: checks scan-shift current-density rail-current grid-report
 
-checks: scan-shift current-density rail-current grid-report clock-report
+checks: scan-shift current-density rail-current grid-report clock-report antenna-strict
 
 # each check first rejects its bad case, then judges the design
 scan-shift:
@@ -62,3 +62,4 @@ grid-report:
 	  --out $(CHECKS_BUILD)/grid_report.rst
 
 include scripts/clock_report.mk
+include scripts/antenna.mk
