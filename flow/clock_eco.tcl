@@ -233,6 +233,8 @@ dict for {key entry} $capture_lifts {
   incr copy_index
 }
 
+add_macro_diodes 5_3_clock
 set changed [legalize_changes $before]
+report_macro_diodes 5_3_clock
 reroute_changes $before $changed 5_3_clock
 save_stage 5_3_clock

@@ -177,6 +177,95 @@ proc legalize_changes {before} {
   return $changed
 }
 
+# The kit macros' LEF abstracts give only part of the wire and gate area behind each pin, so a net
+# into a macro input, or from a macro output to a small gate, can break the antenna ratio in the
+# GDS while check_antennas passes. Every macro input, and every cell input that a macro drives,
+# gets a diode beside it unless a diode on the same net is already within reach. The diodes go
+# in before global routing, and each edit stage adds those that its new nets lack.
+proc macro_diode_pins {} {
+  set pins {}
+  foreach inst [sram_instances] {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      if {[$term isInputSignal]} {
+        lappend pins $term
+      } elseif {[$term isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set master [[$load getInst] getMaster]
+          if {[$load isInputSignal] && ![$master isBlock] && [$master getName] ne $::antenna_cell} {
+            lappend pins $load
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Pins without a diode of their own within reach. Each diode on a net counts for the nearest
+# pin that has none yet, so that two gates side by side still get one each.
+proc bare_macro_pins {} {
+  set reach [um $::macro_diode_reach]
+  set used [dict create]
+  set bare {}
+  set ::macro_diode_worst 0
+  foreach pin [macro_diode_pins] {
+    lassign [$pin getAvgXY] found x y
+    set nearest ""
+    foreach other [[$pin getNet] getITerms] {
+      set diode [$other getInst]
+      if {[[$diode getMaster] getName] ne $::antenna_cell || [dict exists $used [$diode getName]]} continue
+      lassign [$other getAvgXY] other_found other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$distance <= $reach && ($nearest eq "" || $distance < [lindex $nearest 1])} {
+        set nearest [list [$diode getName] $distance]
+      }
+    }
+    if {$nearest eq ""} {
+      lappend bare $pin
+    } else {
+      dict set used [lindex $nearest 0] 1
+      set ::macro_diode_worst [expr {max($::macro_diode_worst, [lindex $nearest 1])}]
+    }
+  }
+  return $bare
+}
+
+proc add_macro_diodes {stage} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::antenna_cell]
+  set added 0
+  foreach pin [bare_macro_pins] {
+    lassign [$pin getAvgXY] found x y
+
+    # a macro pin's diode goes outside the macro's halo, on the pin's edge
+    set inst [$pin getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - [um $::macro_halo_y] - [$master getHeight]}]
+      } else {
+        set y [expr {[$box yMax] + [um $::macro_halo_y]}]
+      }
+    }
+    set diode [odb::dbInst_create $block $master diode_${stage}_$added]
+    [$diode findITerm A] connect [$pin getNet]
+    $diode setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $diode setPlacementStatus PLACED
+    incr added
+  }
+  puts "$stage: $added diodes added at macro pins and at the cells that macros drive"
+  return $added
+}
+
+proc report_macro_diodes {stage} {
+  set pins [llength [macro_diode_pins]]
+  set bare [llength [bare_macro_pins]]
+  puts [format "%s: %d macro pins and cells that macros drive, %d without a diode within %.0f um, farthest diode %.1f um" \
+    $stage $pins $bare $::macro_diode_reach [to_um $::macro_diode_worst]]
+}
+
 # The wires of every net on a changed cell, and of every net whose pins changed, are routed
 # again, then diodes go in one round at a time, each followed by the router on the nets that they touch. Called inside an incremental
 # global route. A pin of each such net is connected again, so that the global router counts

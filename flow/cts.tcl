@@ -321,6 +321,10 @@ report_clock_skew
 report_macro_lead $build_dir/4_cts_macro_lead.rpt
 save_stage 4_1_cts_tree
 
+# diodes at the macro pins go in ahead of repair, which then counts their load and fanout
+add_macro_diodes 4_cts
+estimate_parasitics -placement
+
 # the tree step moves clock gates, up to 1.5 mm from the logic that drives their enables,
 # so slew and load are repaired again
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -336,6 +340,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_connect
+report_macro_diodes 4_cts
 
 estimate_parasitics -placement
 report_stage 4_cts

@@ -110,7 +110,9 @@ dict for {name nets} $electrical_short {
 }
 puts "nets over the slew or load limit on the extraction: [dict size $electrical_short], $buffered buffered at their driver"
 
+add_macro_diodes $stage
 set changed [legalize_changes $before]
+report_macro_diodes $stage
 report_stage ${stage}_repaired
 save_stage ${stage}_repaired
 global_route -start_incremental

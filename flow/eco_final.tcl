@@ -523,7 +523,9 @@ dict for {name leaf} $slow_leaves {
   puts "$stage: leaf $name, [llength $group] of [llength $loads] loads to a copy"
 }
 
+add_macro_diodes $stage
 set changed [legalize_changes $before]
+report_macro_diodes $stage
 report_stage ${stage}_edited
 save_stage ${stage}_edited
 reroute_changes $before $changed $stage
