@@ -536,6 +536,26 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 0 router violations; sign-off: routing, DRC (main rules) and LVS clean
      - 1,197,515 (routed)
      - 54,462
+   * - :doc:`r35a <r35_macro_diodes>`
+     - 7e2599f
+     - ``make gds`` of a19d1e6 in a clean clone, from synthesis to global placement copied from a build of the same scripts, stopped in the second repair round; strict antenna check on the clock step's database: 6 gate shapes above 220 on three macro nets, up to 255.35
+     - -0.051 (tree stage)
+     - -0.05
+     - +0.019 (tree stage)
+     - 51
+     - 
+     - 
+     - 
+   * - :doc:`r35 <r35_macro_diodes>`
+     - 7e2599f
+     - ``make signoff`` of 8938ad9 (diodes at 4,898 macro pins and cells that macros drive) from the tree stage; strict antenna check on the clock step's database: 2 gate shapes above 220 on one net (``u_line_ram_0`` ``A_BIST_ADDR[9]``, 252.17); GDS not reached when recorded
+     - -0.051 (tree stage)
+     - -0.05
+     - +0.019 (tree stage)
+     - 62
+     - 
+     - 
+     - 
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
 

@@ -6,7 +6,9 @@ Larch-HDRC is the dual-gain HDR fusion and raw compression block of a cinema cam
 
 ## Status
 
-The main branch holds a mended receiver (commit 7e2599f): a frame now ends whenever `pix_fv` is low in any of the four cycles after a line, and a frame start waits until 32 cycles after the last valid cycle. No layout of it is signed off. `make signoff` on a clean clone of commit 1195e2b (run r34, 269 minutes at 8 threads on a replaced build machine) rebuilds the abstract LEF and the Liberty models of the committed views byte for byte, as run r33 did for every database of run r32. Sign-off gives SIGNOFF OPEN on r32, r33 and r34: every check passes in every mode and corner except the mutants bar, which stands under its `tool:` row. Every project check passes except current density on the Metal1 rails, also under a `tool:` row, so `make signoff` ends with an error from that check ([runs/r30_clean_rebuild.rst](runs/r30_clean_rebuild.rst)). Later commits change the documents and the text of a pending row, and no stage of the flow.
+The main branch holds a mended receiver (commit 7e2599f): a frame now ends whenever `pix_fv` is low in any of the four cycles after a line, and a frame start waits until 32 cycles after the last valid cycle. No layout of it is signed off. `make signoff` on a clean clone of commit 1195e2b (run r34, 269 minutes at 8 threads on a replaced build machine) rebuilds the abstract LEF and the Liberty models of the committed views byte for byte, as run r33 did for every database of run r32. Sign-off gives SIGNOFF OPEN on r32, r33 and r34: every check passes in every mode and corner except the mutants bar, which stands under its `tool:` row. Every project check passes except current density on the Metal1 rails, also under a `tool:` row, so `make signoff` ends with an error from that check ([runs/r30_clean_rebuild.rst](runs/r30_clean_rebuild.rst)). Those runs were made by the flow of commit a19d1e6.
+
+The layout of that flow breaks the kit's antenna rule on nets into the SRAMs, which `check_antennas` and sign-off do not see, because the macros' LEF abstracts state only part of their own wire and gate area. Measured on the GDS of a19d1e6 with the macros' own metal and gates, `u_out_fifo.u_fifo_ram_2.u_macro/B_ADDR[7]` reaches 260 on Metal4, and `u_fifo_ram_3`'s `A_BIST_ADDR[7]` 256 and `u_line_ram_0`'s `A_BIST_ADDR[9]` 239 on Metal3, against 200. The flow now puts an antenna diode beside every macro input and every cell input that a macro drives (commit 8938ad9), and `make antenna-strict` judges the GDS with a stricter copy of the kit's antenna deck. No layout of the new flow is finished. On the clock step's routed database the strict check finds one net above 220 (`u_line_ram_0`'s `A_BIST_ADDR[9]`, 252.17), against three on the earlier flow at the same stage (up to 255.35), so the antenna fault is not mended ([runs/r35_macro_diodes.rst](runs/r35_macro_diodes.rst)). The committed views, `runs/signoff.csv` and the targets below are still r32's, so sign-off's rebuilt check will fail on a layout of the current flow until its views are committed.
 
 **Release 1.0**, commit dd631ab with the earlier receiver, is the last signed-off design. Run r24 built it with `make signoff` from a clean clone, and sign-off gives **SIGNOFF PASS** in every mode and corner, with `--release` too ([runs/r24_release.rst](runs/r24_release.rst)). Its receiver has two faults at a frame boundary: a frame whose `pix_fv` rises again within four cycles of its last valid cycle gets no end, and a last line of up to about five valid cycles followed by the next rise takes the next frame's Restart and step.
 
@@ -30,10 +32,12 @@ The table gives run r32's figures, which runs r33 and r34 repeat. Those marked s
 | Current density at 1.25 x peak | <= 70% of the LEF limit | Metal2 to TopMetal1 and every via pass, at most 76% of the bar (VDD Metal5); Metal1 rails 0.415 and 0.328 mA/um against 0.7 (`make rail-current`) | r32 |
 | Slew, load and fanout | Liberty limits | met at every corner (sign-off) | r32 |
 | Routing, DRC and LVS | clean | clean (sign-off); the kit's extra DRC rules, left out of the configuration as at a release, pass in a DRC run of their own | r32 |
+| Antennas with the macros' own metal and gates | ratio <= 200 by the kit's rules (up to 220 may stand) | not met: 260 on Metal4 and two more nets above 220 on a19d1e6's GDS (measured as above); `make antenna-strict` not run on r32 | r32 |
 | Power at the peak workload | | 206.4 mW at typical (sign-off; macro access power from typical Liberty energies, an estimate) | r32 |
 
 ## Open
 
+- Antennas at the macros: the diodes of commit 8938ad9 leave `u_line_ram_0`'s `A_BIST_ADDR[9]` at 252.17 on the clock step's database of run r35, because the rows under the macros' pins are full and the diode was legalized 25 um from its pin, where the router joined it only through a Metal4 jog. Diodes fixed in the rows under their pins before global placement have not been run to routing. No layout of the current flow is finished ([runs/r35_macro_diodes.rst](runs/r35_macro_diodes.rst)).
 - Mutants: the bar (85%) is met only when sign-off proves mutant 33 (coder lane 0's clock gate held open, which changes no output) equivalent. Sign-off cuts that proof off at 17 s of CPU time on each of its two models of the mutant, and `patience`, which its help says multiplies every tool's time-out, leaves that limit as it is. Its own proof command proves the first model in 61.5 s once the limit is raised. With the proof cut off, the bar reads 83.3%. It failed in the sign-off of every run from r25c on. Pending row with a `tool:` reason; no own check stands in ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
 - Current density, Metal1 rails in sign-off's current file: 1.024 and 1.038 mA/um against 0.7 on r32, because the IR tool shorts the rail under each cell. Pending row with a `tool:` reason; `make rail-current` stands in and passes at 59% ([runs/r22_rebuild.rst](runs/r22_rebuild.rst), specification, section Floorplan).
 - Fill and density: the GDS has no fill, so the kit's density rules find every metal layer and Activ below their minimum (run r22's layout); fill is left to the chip (integration notes).
@@ -54,7 +58,8 @@ The project needs the tools installed on its build machine: `signoff` (the proje
 | `make cts`, `make route`, `make eco`, `make finish`, `make route-report`, `make gds` | Later stages of the flow. `make eco` corrects the clock tree, repairs slew, load, setup and hold in three rounds, each on the extraction of the routed wires before it, and ends with three passes of a last round that times on the extraction alone, routing again only what changed, and `make finish` routes again the nets near any violation that the last pass's router left; `make route-report` reports timing and slew on the repaired layout's extraction, with sign-off's capacitance scale at each corner |
 | `make signoff` | Every stage to GDS, the hand-off views, the whole sign-off run into `build/signoff/full/` and the project's own checks |
 | `make repair-bad` | Runs the route repair stage on its two bad cases (one net's wires taken off the last pass's database, and every routing layer obstructed over one cell of it) and requires each to stop with its error, about an hour |
-| `make checks` | Scan shift through every chain on the final netlist, clock report, current density, rail current and the grid report, each first rejecting its bad case |
+| `make checks` | Scan shift through every chain on the final netlist, clock report, current density, rail current, the grid report and the strict antenna check, each first rejecting its bad case |
+| `make antenna-strict` | The kit's antenna deck, with each diode or driver counted only from the metal that joins it, on the final GDS with the macros' own metal and gates (about 25 minutes at 4 threads) |
 | `make four-state` | Icarus run in which no control output is unknown after reset |
 | `make handoff` | Abstract LEF, netlists, SPEF, SDC of each mode and Liberty models of the final layout; `make signoff` builds them too |
 | `make scan-enable-report` | Setup, hold, insertion delay and slew of the scan-enable network in shift, on sign-off's extraction |
