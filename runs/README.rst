@@ -548,7 +548,7 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 
    * - :doc:`r35 <r35_macro_diodes>`
      - 7e2599f
-     - ``make signoff`` of 8938ad9 (diodes at 4,898 macro pins and cells that macros drive) from the tree stage; strict antenna check on the clock step's database: 2 gate shapes above 220 on one net (``u_line_ram_0`` ``A_BIST_ADDR[9]``, 252.17); GDS not reached when recorded
+     - ``make signoff`` of 8938ad9 (diodes at 4,898 macro pins and cells that macros drive) from the tree stage; strict antenna check on the clock step's database: 2 gate shapes above 220 on one net (``u_line_ram_0`` ``A_BIST_ADDR[9]``, 252.17), the same after the second repair round; stopped in the third
      - -0.051 (tree stage)
      - -0.05
      - +0.019 (tree stage)

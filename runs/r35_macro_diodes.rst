@@ -3,12 +3,12 @@ Diodes at the macro pins
 
 The SRAMs' LEF abstracts give each input pin a gate area of 0.20085 um2 and only part of the macro's own wire behind it, so ``check_antennas`` and sign-off's antenna check pass nets whose cumulative metal over the real gate area breaks the kit's rule. The kit's antenna deck passes most of them too, because it counts a diode or driver on any metal of the net, even one that only a higher metal joins. ``make antenna-strict`` runs a copy of that deck in which a diode or driver counts only from the level that joins it, and fails above a ratio of 220. Measured on the GDS of commit a19d1e6 with the macros' own metal and gates, three nets broke the limit of 200: ``u_out_fifo.u_fifo_ram_2.u_macro/B_ADDR[7]`` at 260 on Metal4, ``u_out_fifo.u_fifo_ram_3.u_macro/A_BIST_ADDR[7]`` at 256 and ``u_line_store.u_line_ram_0.u_macro/A_BIST_ADDR[9]`` at 239 on Metal3.
 
-Commit 8938ad9 puts an ``sg13g2_antennanp`` at every macro input and beside every cell input that a macro output drives, 4,898 pins in all. The tree stage places them ahead of its repair, outside the halo under each macro pin, and legalizes them with the rest. The clock step and each repair round add a diode wherever their edits leave such a pin without one of its own within 120 um (28 at the clock step and 27 in the first repair round of run r35).
+Commit 8938ad9 puts an ``sg13g2_antennanp`` at every macro input and beside every cell input that a macro output drives, 4,898 pins in all. The tree stage places them ahead of its repair, outside the halo under each macro pin, and legalizes them with the rest. The clock step and each repair round add a diode wherever their edits leave such a pin without one of its own within 120 um (28 at the clock step, 27 in the first repair round and 7 in the second of run r35).
 
 Runs
 ----
 
-Run r35 is ``make signoff`` in the project's checkout on commit 8938ad9, from the tree stage on, at 8 threads. Synthesis, floorplan and placement were made by the same scripts in the same build folder. Run r35a is ``make gds`` of commit a19d1e6 in a clean clone on the same machine, at 8 threads, with the databases from synthesis to global placement copied from an earlier build in r35's folder, whose scripts for those stages are the same. r35a was stopped in its second repair round to free the cores for the strict checks, and r35 had not reached GDS when this record was written. The clock step's database of each (``5_3_clock``, the first that is fully routed after the tree corrections) was written as DEF, streamed with ``flow/stream.py`` and judged by ``scripts/antenna_strict.py`` at 4 threads (1,407 s for r35a, 1,444 s for r35). These layouts have no fill and not the repair rounds' edits.
+Run r35 is ``make signoff`` in the project's checkout on commit 8938ad9, from the tree stage on, at 8 threads. Synthesis, floorplan and placement were made by the same scripts in the same build folder. Run r35a is ``make gds`` of commit a19d1e6 in a clean clone on the same machine, at 8 threads, with the databases from synthesis to global placement copied from an earlier build in r35's folder, whose scripts for those stages are the same. r35a was stopped in its second repair round to free the cores for the strict checks, and r35 in its third (``5_6_eco``), because neither could reach GDS and sign-off within the session that ran them. The clock step's database of each (``5_3_clock``, the first that is fully routed after the tree corrections) was written as DEF, streamed with ``flow/stream.py`` and judged by ``scripts/antenna_strict.py`` at 4 threads (1,407 s for r35a, 1,444 s for r35). These layouts have no fill and not the repair rounds' edits. r35's database after its second repair round (``5_5_eco``) was judged the same way (1,392 s) and gives the same four shapes with the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,7 @@ Larch-HDRC is the dual-gain HDR fusion and raw compression block of a cinema cam
 
 The main branch holds a mended receiver (commit 7e2599f): a frame now ends whenever `pix_fv` is low in any of the four cycles after a line, and a frame start waits until 32 cycles after the last valid cycle. No layout of it is signed off. `make signoff` on a clean clone of commit 1195e2b (run r34, 269 minutes at 8 threads on a replaced build machine) rebuilds the abstract LEF and the Liberty models of the committed views byte for byte, as run r33 did for every database of run r32. Sign-off gives SIGNOFF OPEN on r32, r33 and r34: every check passes in every mode and corner except the mutants bar, which stands under its `tool:` row. Every project check passes except current density on the Metal1 rails, also under a `tool:` row, so `make signoff` ends with an error from that check ([runs/r30_clean_rebuild.rst](runs/r30_clean_rebuild.rst)). Those runs were made by the flow of commit a19d1e6.
 
-The layout of that flow breaks the kit's antenna rule on nets into the SRAMs, which `check_antennas` and sign-off do not see, because the macros' LEF abstracts state only part of their own wire and gate area. Measured on the GDS of a19d1e6 with the macros' own metal and gates, `u_out_fifo.u_fifo_ram_2.u_macro/B_ADDR[7]` reaches 260 on Metal4, and `u_fifo_ram_3`'s `A_BIST_ADDR[7]` 256 and `u_line_ram_0`'s `A_BIST_ADDR[9]` 239 on Metal3, against 200. The flow now puts an antenna diode beside every macro input and every cell input that a macro drives (commit 8938ad9), and `make antenna-strict` judges the GDS with a stricter copy of the kit's antenna deck. No layout of the new flow is finished. On the clock step's routed database the strict check finds one net above 220 (`u_line_ram_0`'s `A_BIST_ADDR[9]`, 252.17), against three on the earlier flow at the same stage (up to 255.35), so the antenna fault is not mended ([runs/r35_macro_diodes.rst](runs/r35_macro_diodes.rst)). The committed views, `runs/signoff.csv` and the targets below are still r32's, so sign-off's rebuilt check will fail on a layout of the current flow until its views are committed.
+The layout of that flow breaks the kit's antenna rule on nets into the SRAMs, which `check_antennas` and sign-off do not see, because the macros' LEF abstracts state only part of their own wire and gate area. Measured on the GDS of a19d1e6 with the macros' own metal and gates, `u_out_fifo.u_fifo_ram_2.u_macro/B_ADDR[7]` reaches 260 on Metal4, and `u_fifo_ram_3`'s `A_BIST_ADDR[7]` 256 and `u_line_ram_0`'s `A_BIST_ADDR[9]` 239 on Metal3, against 200. The flow now puts an antenna diode beside every macro input and every cell input that a macro drives (commit 8938ad9), and `make antenna-strict` judges the GDS with a stricter copy of the kit's antenna deck. No layout of the new flow is finished. On the routed databases of the clock step and of the second repair round the strict check finds one net above 220 (`u_line_ram_0`'s `A_BIST_ADDR[9]`, 252.17), against three on the earlier flow at the same stage (up to 255.35), so the antenna fault is not mended ([runs/r35_macro_diodes.rst](runs/r35_macro_diodes.rst)). The committed views, `runs/signoff.csv` and the targets below are still r32's, so sign-off's rebuilt check will fail on a layout of the current flow until its views are committed.
 
 **Release 1.0**, commit dd631ab with the earlier receiver, is the last signed-off design. Run r24 built it with `make signoff` from a clean clone, and sign-off gives **SIGNOFF PASS** in every mode and corner, with `--release` too ([runs/r24_release.rst](runs/r24_release.rst)). Its receiver has two faults at a frame boundary: a frame whose `pix_fv` rises again within four cycles of its last valid cycle gets no end, and a last line of up to about five valid cycles followed by the next rise takes the next frame's Restart and step.
 
