@@ -44,6 +44,8 @@ On r35a the failing gates lie inside ``u_fifo_ram_3`` at (3598.5, 1416.1) and (3
 
 The gate is above the pin ``A_BIST_ADDR[9]`` (net4245) at x = 2788.9 um. On r35 the net's driver, ``wire4253`` (``sg13g2_buf_8`` at 2615.6, 493.4 um), feeds a Metal3 trunk along y = 501.5 um to x = 2791.3 um, from where a Metal2 stub rises to the pin. The diode ``diode_4_cts_2431`` was legalized at (2814.4, 496.9) um, 25 um east of the pin and 17 um below it, because the first row under the pin is full (``load_slew3909``, an ``sg13g2_buf_8``, stands at 2784.0 to 2790.2 um). The router reached the diode with a Metal3 branch that ends in a Metal4 jog, and the driver's end of the trunk also has a Metal4 jog, so at the Metal3 level neither joins the pin's side, which holds about 180 um of Metal3. The neighbouring pin ``A_ADDR[9]`` (net1213) has its driver 20 um away, joined on Metal3, and passes.
 
+On r35's route stage (``5_route``, before the clock step) the strict check fails 43 gate shapes, up to 858.66, all but the ``u_line_ram_0`` gate in standard cells (the largest in ``_155220_``, a ``sg13g2_nand2_1`` on ``net6104`` and ``u_line_store.macro_rdata[49]``). The route stage's own ``check_antennas`` leaves 18 nets there, and the clock step's antenna rounds repair them, so they are gone from its database.
+
 The fourth shape on r35 stands at 200.79 and is not on a macro net: the ``D`` or ``SCD`` input of ``g_fusion[0].u_lane.p3_coef_hg[4]`` at (466.9, 273.4) um.
 
 Diode placement
