@@ -37,7 +37,7 @@ The table gives run r32's figures, which runs r33 and r34 repeat. Those marked s
 
 ## Open
 
-- Antennas at the macros: the diodes of commit 8938ad9 leave `u_line_ram_0`'s `A_BIST_ADDR[9]` at 252.17 on the clock step's database of run r35, because the rows under the macros' pins are full and the diode was legalized 25 um from its pin, where the router joined it only through a Metal4 jog. Diodes fixed in the rows under their pins before global placement have not been run to routing. No layout of the current flow is finished ([runs/r35_macro_diodes.rst](runs/r35_macro_diodes.rst)).
+- Antennas at the macros: the diodes of commit 8938ad9 leave `u_line_ram_0`'s `A_BIST_ADDR[9]` at 252.17 on the clock step's database of run r35, because the rows under the macros' pins are full and the diode was legalized 25 um from its pin, where the router joined it only through a Metal4 jog. A probe that placed the diodes under their pins before global placement and then released them to legalization moved the failure to another macro net (352.89 on the route stage's database); diodes that stay fixed under their pins have not been run. No layout of the current flow is finished ([runs/r35_macro_diodes.rst](runs/r35_macro_diodes.rst)).
 - Mutants: the bar (85%) is met only when sign-off proves mutant 33 (coder lane 0's clock gate held open, which changes no output) equivalent. Sign-off cuts that proof off at 17 s of CPU time on each of its two models of the mutant, and `patience`, which its help says multiplies every tool's time-out, leaves that limit as it is. Its own proof command proves the first model in 61.5 s once the limit is raised. With the proof cut off, the bar reads 83.3%. It failed in the sign-off of every run from r25c on. Pending row with a `tool:` reason; no own check stands in ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
 - Current density, Metal1 rails in sign-off's current file: 1.024 and 1.038 mA/um against 0.7 on r32, because the IR tool shorts the rail under each cell. Pending row with a `tool:` reason; `make rail-current` stands in and passes at 59% ([runs/r22_rebuild.rst](runs/r22_rebuild.rst), specification, section Floorplan).
 - Fill and density: the GDS has no fill, so the kit's density rules find every metal layer and Activ below their minimum (run r22's layout); fill is left to the chip (integration notes).
