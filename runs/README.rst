@@ -556,6 +556,16 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 
      - 
      - 
+   * - :doc:`r35p <r35_macro_diodes>`
+     - 7e2599f
+     - probe, not in the flow: 8938ad9 with the macro input diodes placed under their pins before global placement and released to legalization; strict antenna check on the route stage's database: 42 gate shapes above 220, one inside a macro (``u_line_ram_1`` ``A_BIST_ADDR[3]``, 352.89); stopped at the clock step
+     - +0.001 (tree stage)
+     - 0
+     - +0.026 (tree stage)
+     - 81
+     - 
+     - 
+     - 
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
 
