@@ -180,8 +180,9 @@ proc legalize_changes {before} {
 # The kit macros' LEF abstracts give only part of the wire and gate area behind each pin, so a net
 # into a macro input, or from a macro output to a small gate, can break the antenna ratio in the
 # GDS while check_antennas passes. Every macro input, and every cell input that a macro drives,
-# gets a diode beside it unless a diode on the same net is already within reach. The diodes go
-# in before global routing, and each edit stage adds those that its new nets lack.
+# gets a diode beside it unless a diode on the same net is already within reach. The macro inputs'
+# diodes are fixed under their pins before global placement, the others go in at the tree stage,
+# and each edit stage adds those that its new nets lack.
 proc macro_diode_pins {} {
   set pins {}
   foreach inst [sram_instances] {
@@ -232,9 +233,113 @@ proc bare_macro_pins {} {
   return $bare
 }
 
+# Each macro input gets a diode fixed under its pin before global placement: in the first of the
+# rows below the halo with a free place straight under the pin, else in the nearest free place to
+# either side, so that the router can join the two on the pin's own Metal2 before the net climbs
+# to a higher layer. The diodes stay unconnected until the clock tree stands, since the tree
+# builder takes a diode on a clock net for a sink, and the tie repair and the buffering at
+# placement would leave a diode on a net of its own. Each keeps its pin's name in the property
+# macro_pin, and each edit stage joins it to that pin's net as it is then.
+proc reserve_macro_diodes {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::antenna_cell]
+  set width [$master getWidth]
+  set pin_offset [expr {([[[$master findMTerm A] getBBox] xMin] + [[[$master findMTerm A] getBBox] xMax]) / 2}]
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set reserved 0
+  set farthest 0
+  foreach macro [sram_instances] {
+    set top [expr {[[$macro getBBox] yMin] - [um $::macro_halo_y]}]
+    set under {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMax] <= $top && [$box yMax] > $top - $::macro_diode_rows * [$box dy]} {
+        lappend under [list [$box yMax] $row]
+      }
+    }
+    set under [lmap entry [lsort -integer -decreasing -index 0 $under] {lindex $entry 1}]
+    foreach term [$macro getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || ![$term isInputSignal]} continue
+      lassign [$term getAvgXY] found pin_x pin_y
+      set spot ""
+      for {set step 0} {$step <= 40 && $spot eq ""} {incr step} {
+        foreach row $under {
+          set box [$row getBBox]
+          set site [[$row getSite] getWidth]
+          set start [expr {[$box xMin] + round(double($pin_x - $pin_offset - [$box xMin]) / $site) * $site}]
+          set intervals [expr {[dict exists $taken [$box yMin]] ? [dict get $taken [$box yMin]] : {}}]
+          foreach x [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+            if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
+            set free 1
+            foreach interval $intervals {
+              if {$x < [lindex $interval 1] && $x + $width > [lindex $interval 0]} {
+                set free 0
+                break
+              }
+            }
+            if {$free} {
+              set spot [list $x [$box yMin] [$row getOrient] $step]
+              break
+            }
+          }
+          if {$spot ne ""} break
+        }
+      }
+      if {$spot eq ""} {
+        error "no free place for a diode under [$macro getName]/[[$term getMTerm] getName]"
+      }
+      lassign $spot x y orient step
+      set diode [odb::dbInst_create $block $master diode_pin_$reserved]
+      $diode setOrient $orient
+      $diode setLocation $x $y
+      $diode setPlacementStatus FIRM
+      odb::dbStringProperty_create $diode macro_pin "[$macro getName]/[[$term getMTerm] getName]"
+      dict lappend taken $y [list $x [expr {$x + $width}]]
+      set farthest [expr {max($farthest, $step)}]
+      incr reserved
+    }
+  }
+  global_connect
+  puts "global place: $reserved diodes fixed under their macro pins, farthest $farthest sites to the side"
+}
+
+# each reserved diode on its pin's net, as the pin's net is now
+proc home_macro_diodes {stage} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach diode [$block getInsts] {
+    set property [odb::dbStringProperty_find $diode macro_pin]
+    if {$property eq "NULL"} continue
+    set value [$property getValue]
+    set macro_name [string range $value 0 [expr {[string last / $value] - 1}]]
+    set pin_name [string range $value [expr {[string last / $value] + 1}] end]
+    set term [[$block findInst $macro_name] findITerm $pin_name]
+    set net [$term getNet]
+    set input [$diode findITerm A]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      error "$stage: macro pin [$property getValue] of [$diode getName] has no signal net"
+    }
+    if {[$input getNet] ne $net} {
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $net
+      incr moved
+    }
+  }
+  puts "$stage: $moved diodes under macro pins joined to their pins' nets"
+}
+
 proc add_macro_diodes {stage} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::antenna_cell]
+  home_macro_diodes $stage
   set added 0
   foreach pin [bare_macro_pins] {
     lassign [$pin getAvgXY] found x y

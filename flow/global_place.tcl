@@ -3,6 +3,7 @@ source flow/scan_chains.tcl
 source flow/checks.tcl
 load_stage 2_3_pdn
 set block [ord::get_db_block]
+reserve_macro_diodes
 
 # A macro's read data must be captured within about 300 um of its pins, so the capture flops
 # of each macro are held at its output pins during global placement, in the channel or band row

@@ -10,6 +10,8 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 set_placement_padding -global -left 1 -right 1
+# the diodes fixed under the macro pins stand side by side
+set_placement_padding -masters $antenna_cell -left 0 -right 0
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -136,9 +136,10 @@ set corner_cap_scale {slow 1.12 fast 0.88}
 # from the mean are brought within port_skew_target, at an assumed port_lift_step a repeater.
 set antenna_cell sg13g2_antennanp
 # A diode counts for a macro pin, or for a cell input that a macro drives, up to this far from it
-# (Manhattan). Legalization in the full band rows under the macros' pins put 1,590 of 4,898 diodes
-# 30 to 120 um from their pins.
+# (Manhattan).
 set macro_diode_reach 120.0
+# rows under a macro's halo in which its input pins' diodes are fixed before placement
+set macro_diode_rows 3
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set clock_gate_slew 1.5
 set clock_gate_buffer sg13g2_buf_16
