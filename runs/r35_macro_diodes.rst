@@ -60,10 +60,16 @@ Probe r35p: diodes under the pins from global placement
 
 Probe r35p, not in the flow, creates the diodes of the macro inputs before global placement, each in the first free site of the rows under its pin with a site left on either side, and holds them there during global placement only. Legalization of held diodes failed the placement padding check (1,121 cells, then 1,089 with the spare sites), so in the probe they are released after global placement. The diodes of the 46 macro clock pins were taken out of the placement database before the tree stage, because the tree builder crashed on them (``instance diode_pin_104 has no output pin`` in ``balanceMacroRegisterLatencies``). Of 4,898 pins, 2,017 got a diode this way. The tree stage then added 3,676, since pins on tie nets and many of the reserved ones ended on nets of their own after the tie and load repairs, and 129 pins were left without a diode within 120 um. Global route overflow was 81.
 
-On the route stage's database the strict check fails 42 gate shapes (43 on r35), up to 507.88 (858.66), of which one is inside a macro: ``u_line_ram_1`` at (2782.9, 958.4) um, at 352.89, on ``A_BIST_ADDR[3]`` (``net4008``). The released diodes were legalized two to five rows under their pins and up to 10 um aside (that pin's diode at 2792.8, 890.0 um, 25 um under the pin), and the net's driver is about 425 um south in the band. The ``u_line_ram_0`` net that fails on r35 passes. The probe was stopped at the clock step.
+On the route stage's database the strict check fails 42 gate shapes (43 on r35), up to 507.88 (858.66), of which one is inside a macro: ``u_line_ram_1`` at (2782.9, 958.4) um, at 352.89, on ``A_BIST_ADDR[3]`` (``net4008``). The released diodes were legalized two to five rows under their pins and up to 10 um aside (that pin's diode at 2792.8, 890.0 um, 25 um under the pin), and the net's driver is about 425 um south in the band. The ``u_line_ram_0`` net that fails on r35 passes.
+
+On the clock step's database of r35p (written as DEF, streamed with ``flow/stream.py``, no fill) the strict check passes, at 7 threads::
+
+    ANTENNA-STRICT PASS: 0 items fail, 50 Ant.b items up to 220 stand, largest Ant.b ratio 200.38
+
+The clock step added 129 diodes at macro pins and at the cells that macros drive, and its antenna rounds inserted 42 and then 7 diodes. The probe was stopped in its first repair round (``5_4_eco``).
 
 Not done
 --------
 
 - Neither run reached GDS, sign-off or the project's checks; the strict check has not been run on a final layout of either flow. The committed views, ``runs/signoff.csv`` and the figures of the README remain those of run r32, whose flow has no diodes at the macro pins.
-- The failing net of r35 is not mended. The probe shows that diodes released to legalization do not stay under their pins. Diodes that stay fixed under their pins, with the padding and the tree builder's clock-pin handling solved, have not been run.
+- The failing net of r35 is not mended in r35's flow. The probe shows that diodes released to legalization do not stay under their pins, though its clock step's database passes the strict check. The flow that keeps the diodes fixed under their pins is run r36's.
