@@ -558,7 +558,7 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 
    * - :doc:`r35p <r35_macro_diodes>`
      - 7e2599f
-     - probe, not in the flow: 8938ad9 with the macro input diodes placed under their pins before global placement and released to legalization; strict antenna check on the route stage's database: 42 gate shapes above 220, one inside a macro (``u_line_ram_1`` ``A_BIST_ADDR[3]``, 352.89); stopped at the clock step
+     - probe, not in the flow: 8938ad9 with the macro input diodes placed under their pins before global placement and released to legalization; strict antenna check on the route stage's database: 42 gate shapes above 220, one inside a macro (``u_line_ram_1`` ``A_BIST_ADDR[3]``, 352.89); on the clock step's database it passes (0 above 220, largest 200.38); stopped in the first repair round
      - +0.001 (tree stage)
      - 0
      - +0.026 (tree stage)
