@@ -566,6 +566,26 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 
      - 
      - 
+   * - :doc:`r36 <r36_fixed_diodes>`
+     - 7e2599f
+     - ``make signoff`` on a clean clone of 0736420 (diodes fixed under the macro input pins before global placement); in the last round's third pass when this row was written; strict antenna check on the clock step's database: no macro gate above 200.33, 6 shapes on three standard-cell nets above 220 (up to 608.84), which the step's ``check_antennas`` also lists
+     - -0.073 (extraction before the last round's third pass)
+     - -0.45
+     - -0.098 at slow (same)
+     - 62
+     - 
+     - 
+     - 
+   * - :doc:`r37 <r36_fixed_diodes>`
+     - 7e2599f
+     - probe, not in the flow: 0736420 with the diodes fixed just after global placement, whose placement then equals r35's; run to the clock step at the lowest priority beside r36
+     - -0.031 (tree stage)
+     - -0.03
+     - -0.041 (tree stage)
+     - 64
+     - 
+     - 
+     - 
 
 Logic cells count every standard cell except buffers, delay cells and tie cells, scan flops included, as the sign-off figure ``logic_cells`` does. The cell area includes buffers and ties and excludes the macros (3,259,366 um2).
 
