@@ -367,7 +367,7 @@ A last round works on the third round's extraction alone, without placement esti
 
 The router of the last pass can give up on a violation in its last iterations, as in run r30, where it left the scan-enable net of the ratio unit's flops shorted to a VDD via stack under a TopMetal1 stripe. A repair stage before the fill therefore takes the wires off every signal net within 3 um of such a violation and routes them again from new guides. The window doubles for each further round, up to three, and the flow stops with an error if a violation or an unrouted net remains.
 
-The SRAMs' LEF abstracts state only part of the wire and gate area behind each pin, so ``check_antennas`` cannot judge a net into a macro, or from a macro output to a small gate, by the metal that the GDS holds. Every macro input pin therefore has an ``sg13g2_antennanp`` diode fixed under it, and every cell input that a macro output drives has one beside it, 4,898 in all (4,258 and 640). Global placement fixes each macro input's diode in the first of the three rows under the halo with a free place straight under the pin, else in the nearest free place to the side (at most four sites on this floorplan), so that the router can join the two on the pin's Metal2. These diodes stay unconnected until the clock tree stands, since the tree builder would take a diode on a clock net for a sink; the tree stage joins each to its pin's net, and every later edit stage joins it again to the pin's net as that stage leaves it. The tree stage places the other diodes before its repair, so that the repair counts their load and fanout, and the clock step and each repair round add one wherever their edits leave such a pin without a diode of its own within 120 um. The final GDS is judged with a stricter copy of the kit's antenna deck, in which a diode or driver protects a gate only from the metal level that joins it (``make antenna-strict``). A cumulative metal ratio up to 220, against the deck's 200, may stand.
+The SRAMs' LEF abstracts state only part of the wire and gate area behind each pin, so ``check_antennas`` cannot judge a net into a macro, or from a macro output to a small gate, by the metal that the GDS holds. Every macro input pin therefore has an ``sg13g2_antennanp`` diode fixed under it, and every cell input that a macro output drives has one beside it, 4,898 in all (4,258 and 640). Right after global placement, each macro input's diode is fixed in the first of the three rows under the halo with a free place straight under the pin, else in the nearest free place to the side (at most four sites on this floorplan), so that the router can join the two on the pin's Metal2; the placer has seen the band's full rows, and legalization moves aside the cells that stand in the diodes' places. These diodes stay unconnected until the clock tree stands, since the tree builder would take a diode on a clock net for a sink; the tree stage joins each to its pin's net, and every later edit stage joins it again to the pin's net as that stage leaves it. The tree stage places the other diodes before its repair, so that the repair counts their load and fanout, and the clock step and each repair round add one wherever their edits leave such a pin without a diode of its own within 120 um. The final GDS is judged with a stricter copy of the kit's antenna deck, in which a diode or driver protects a gate only from the metal level that joins it (``make antenna-strict``). A cumulative metal ratio up to 220, against the deck's 200, may stand.
 
 Budgets
 -------

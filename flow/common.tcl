@@ -181,7 +181,7 @@ proc legalize_changes {before} {
 # into a macro input, or from a macro output to a small gate, can break the antenna ratio in the
 # GDS while check_antennas passes. Every macro input, and every cell input that a macro drives,
 # gets a diode beside it unless a diode on the same net is already within reach. The macro inputs'
-# diodes are fixed under their pins before global placement, the others go in at the tree stage,
+# diodes are fixed under their pins after global placement, the others go in at the tree stage,
 # and each edit stage adds those that its new nets lack.
 proc macro_diode_pins {} {
   set pins {}
@@ -233,7 +233,7 @@ proc bare_macro_pins {} {
   return $bare
 }
 
-# Each macro input gets a diode fixed under its pin before global placement: in the first of the
+# Each macro input gets a diode fixed under its pin after global placement: in the first of the
 # rows below the halo with a free place straight under the pin, else in the nearest free place to
 # either side, so that the router can join the two on the pin's own Metal2 before the net climbs
 # to a higher layer. The diodes stay unconnected until the clock tree stands, since the tree
@@ -247,7 +247,7 @@ proc reserve_macro_diodes {} {
   set pin_offset [expr {([[[$master findMTerm A] getBBox] xMin] + [[[$master findMTerm A] getBBox] xMax]) / 2}]
   set taken [dict create]
   foreach inst [$block getInsts] {
-    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
   }

@@ -3,7 +3,6 @@ source flow/scan_chains.tcl
 source flow/checks.tcl
 load_stage 2_3_pdn
 set block [ord::get_db_block]
-reserve_macro_diodes
 
 # A macro's read data must be captured within about 300 um of its pins, so the capture flops
 # of each macro are held at its output pins during global placement, in the channel or band row
@@ -102,6 +101,10 @@ foreach blockage $blockages {
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+
+# The macro inputs' diodes are fixed after global placement, so that the placer has the band's
+# full rows, and legalization moves the cells that stand in their places aside.
+reserve_macro_diodes
 
 # The placer split the ratio unit between the band and the north strip, with the upper halves of
 # the divider's registers and its subtract and select logic in the north. In run r17b one wire of

@@ -138,7 +138,7 @@ set antenna_cell sg13g2_antennanp
 # A diode counts for a macro pin, or for a cell input that a macro drives, up to this far from it
 # (Manhattan).
 set macro_diode_reach 120.0
-# rows under a macro's halo in which its input pins' diodes are fixed before placement
+# rows under a macro's halo in which its input pins' diodes are fixed after global placement
 set macro_diode_rows 3
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set clock_gate_slew 1.5
