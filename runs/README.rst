@@ -578,7 +578,7 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 
    * - :doc:`r37 <r36_fixed_diodes>`
      - 7e2599f
-     - probe, not in the flow: 0736420 with the diodes fixed just after global placement, whose placement then equals r35's; run to the clock step at the lowest priority beside r36
+     - the flow of 644527e (diodes fixed just after global placement, whose placement then equals r35's), run on 0736420 with that change from global placement on, the later stages at the lowest priority beside r36; in the first repair round when this row was written
      - -0.031 (tree stage)
      - -0.03
      - -0.041 (tree stage)

@@ -50,13 +50,13 @@ Timing on the extraction
 
 The extraction before each repair round read a setup WNS near -4 ns at slow (-3.701 ns before the clock step, -3.716, -4.048 and -3.976 before the three repair rounds, -4.080 before the last round's first pass), against -3.041, -3.022, -1.609 and -1.076 ns on r35. The worst path runs from ``u_black.g_lane[3].stored_hg[6]`` to ``g_fusion[3].u_lane.p3_hg[14]``, through ``_147817_`` (``sg13g2_xnor2_1``), which drives 0.387 pF at a slew of 4.93 ns to ``_147819_`` 450 um south in the band. Global placement put ``_147817_`` at (1439.6, 908.4) um, in the channel between the lower and upper offset macros; r35's global placement, without the fixed diodes, put it at (1460.0, 186.3) um beside its load. The repair rounds left the net as it was, and the last round's first pass, which buffers detours and drivers on the extraction, brought the WNS to -0.116 ns before its second pass, with hold at -0.098 ns at slow (a scan input of ``g_fusion[0].u_lane.p6_weight[7]``, whose clock gate's branch is 1.36 ns later than the launching lane's) and -0.028 ns at fast.
 
-Probe r37: diodes fixed after global placement
-----------------------------------------------
+Run r37: diodes fixed after global placement
+--------------------------------------------
 
-Probe r37 moves the call that fixes the diodes to just after global placement, so that the placer sees the band's full rows, and legalization moves aside the cells that stand in the diodes' places; only fixed cells count as taken when the diodes' places are chosen. Its global placement equals r35's (``_147817_`` at 1460.0, 186.3 um; 540 registers of ``u_ratio`` brought back into the band, as in r35). Run in a clean clone of 0736420 with that change, at 8 threads, beside r36:
+Run r37, first run as a probe and then committed as the flow of commit 644527e, moves the call that fixes the diodes to just after global placement, so that the placer sees the band's full rows, and legalization moves aside the cells that stand in the diodes' places; only fixed cells count as taken when the diodes' places are chosen. Its global placement equals r35's (``_147817_`` at 1460.0, 186.3 um; 540 registers of ``u_ratio`` brought back into the band, as in r35). It was run in a clean clone of 0736420 with that change (the same scripts as 644527e but for one comment in ``flow/settings.tcl``), at 8 threads, from global placement on, with synthesis, floorplan, scan and grid copied from r36, whose scripts for those stages are the same:
 
 - placement: setup -0.001 ns, hold +0.018 ns at slow on estimates, the placement checks pass;
 - tree stage: 4,258 diodes joined, 640 added, 93 pins without a diode within 120 um after the repair; setup -0.031 ns, hold -0.041 ns at slow on estimates;
 - global route: overflow 64.
 
-From the route stage on it runs at the lowest priority beside r36.
+From the route stage on it runs at the lowest priority beside r36. The extraction read setup at -2.777 ns and hold at -0.665 ns at slow before the clock step and -2.738 and -0.513 ns before the first repair round (r36: -3.701, -0.914, -3.716, -0.339; r35: -3.041, -0.574, -3.022, -0.232). The clock step joined 107 diodes again to their pins' nets and added none.
