@@ -8,7 +8,7 @@ Larch-HDRC is the dual-gain HDR fusion and raw compression block of a cinema cam
 
 The main branch holds a mended receiver (commit 7e2599f): a frame now ends whenever `pix_fv` is low in any of the four cycles after a line, and a frame start waits until 32 cycles after the last valid cycle. No layout of it is signed off. `make signoff` on a clean clone of commit 1195e2b (run r34, 269 minutes at 8 threads on a replaced build machine) rebuilds the abstract LEF and the Liberty models of the committed views byte for byte, as run r33 did for every database of run r32. Sign-off gives SIGNOFF OPEN on r32, r33 and r34: every check passes in every mode and corner except the mutants bar, which stands under its `tool:` row. Every project check passes except current density on the Metal1 rails, also under a `tool:` row, so `make signoff` ends with an error from that check ([runs/r30_clean_rebuild.rst](runs/r30_clean_rebuild.rst)). Those runs were made by the flow of commit a19d1e6.
 
-The layout of that flow breaks the kit's antenna rule on nets into the SRAMs, which `check_antennas` and sign-off do not see, because the macros' LEF abstracts state only part of their own wire and gate area. Measured on the GDS of a19d1e6 with the macros' own metal and gates, `u_out_fifo.u_fifo_ram_2.u_macro/B_ADDR[7]` reaches 260 on Metal4, and `u_fifo_ram_3`'s `A_BIST_ADDR[7]` 256 and `u_line_ram_0`'s `A_BIST_ADDR[9]` 239 on Metal3, against 200. The flow now fixes an antenna diode under every macro input pin just after global placement and puts one beside every cell input that a macro drives (commit 644527e), and `make antenna-strict` judges the GDS with a stricter copy of the kit's antenna deck. No layout of this flow is finished: its run r37 had reached the repair rounds when this was written. In run r36, `make signoff` on a clean clone of commit 0736420, which fixed the diodes before global placement, no gate inside a macro breaks the strict check on the clock step's routed database (the largest is 200.33, which may stand), and three standard-cell nets fail there (up to 608.84), which that step's own `check_antennas` lists too and the repair round after it mends. The diodes changed r36's global placement, and its extraction before the last round's second pass read setup at -0.116 ns and hold at -0.098 ns at slow, which the last round does not repair ([runs/r36_fixed_diodes.rst](runs/r36_fixed_diodes.rst)). The committed views, `runs/signoff.csv` and the targets below are still r32's, so sign-off's rebuilt check will fail on a layout of the current flow until its views are committed.
+The layout of that flow breaks the kit's antenna rule on nets into the SRAMs, which `check_antennas` and sign-off do not see, because the macros' LEF abstracts state only part of their own wire and gate area. Measured on the GDS of a19d1e6 with the macros' own metal and gates, `u_out_fifo.u_fifo_ram_2.u_macro/B_ADDR[7]` reaches 260 on Metal4, and `u_fifo_ram_3`'s `A_BIST_ADDR[7]` 256 and `u_line_ram_0`'s `A_BIST_ADDR[9]` 239 on Metal3, against 200. The flow now fixes an antenna diode under every macro input pin just after global placement and puts one beside every cell input that a macro drives (commit 644527e), and `make antenna-strict` judges the GDS with a stricter copy of the kit's antenna deck. No layout of this flow is finished: its run r37 had reached the repair rounds when this was written. In run r36, `make signoff` on a clean clone of commit 0736420, which fixed the diodes before global placement, no gate inside a macro breaks the strict check on the clock step's routed database (the largest is 200.33, which may stand), and three standard-cell nets fail there (up to 608.84), which that step's own `check_antennas` lists too and the repair round after it mends. The diodes changed r36's global placement, and its extraction before the last round's second pass read setup at -0.116 ns and hold at -0.098 ns at slow; the last round repairs setup only ([runs/r36_fixed_diodes.rst](runs/r36_fixed_diodes.rst)). The committed views, `runs/signoff.csv` and the targets below are still r32's, so sign-off's rebuilt and record checks will fail on a layout of the current flow until its views and figures are committed from its run.
 
 **Release 1.0**, commit dd631ab with the earlier receiver, is the last signed-off design. Run r24 built it with `make signoff` from a clean clone, and sign-off gives **SIGNOFF PASS** in every mode and corner, with `--release` too ([runs/r24_release.rst](runs/r24_release.rst)). Its receiver has two faults at a frame boundary: a frame whose `pix_fv` rises again within four cycles of its last valid cycle gets no end, and a last line of up to about five valid cycles followed by the next rise takes the next frame's Restart and step.
 
