@@ -59,4 +59,4 @@ Run r37, first run as a probe and then committed as the flow of commit 644527e, 
 - tree stage: 4,258 diodes joined, 640 added, 93 pins without a diode within 120 um after the repair; setup -0.031 ns, hold -0.041 ns at slow on estimates;
 - global route: overflow 64.
 
-From the route stage on it runs at the lowest priority beside r36. The extraction read setup at -2.777 ns and hold at -0.665 ns at slow before the clock step and -2.738 and -0.513 ns before the first repair round (r36: -3.701, -0.914, -3.716, -0.339; r35: -3.041, -0.574, -3.022, -0.232). The clock step joined 107 diodes again to their pins' nets and added none.
+From the route stage on it runs at the lowest priority beside r36. The extraction read setup at -2.777 ns and hold at -0.665 ns at slow before the clock step and -2.738 and -0.513 ns before the first repair round (r36: -3.701, -0.914, -3.716, -0.339; r35: -3.041, -0.574, -3.022, -0.232), and -1.511 and -0.034 ns before the second repair round (r36: -4.048 and +0.045; r35: -1.609 and +0.050). The clock step joined 107 diodes again to their pins' nets and added none.

@@ -65,7 +65,7 @@ The project needs the tools installed on its build machine: `signoff` (the proje
 | `make scan-enable-report` | Setup, hold, insertion delay and slew of the scan-enable network in shift, on sign-off's extraction |
 | `make synth-units` | Logic cells of each unit from a synthesis with the hierarchy kept |
 
-CI runs `.ci/run`, which calls `make model`, `make test` and `make ci-flow`. On a clean clone of commit 8938ad9 with an empty home folder it passed in 29.8 minutes, beside two flow runs, with the mutants bar open under its `tool:` row.
+CI runs `.ci/run`, which calls `make model`, `make test` and `make ci-flow`. On a clean clone of commit 644527e with an empty home folder it passed in 30.0 minutes, beside two flow runs, with the mutants bar open under its `tool:` row.
 
 ## Contents
 
