@@ -31,7 +31,7 @@ Run r36 is ``make signoff`` on a clean clone of commit 0736420 with an empty hom
      - 101 diodes joined again to their pins' nets, none added, every pin with a diode within 24.0 um; antenna rounds: 20 nets, 44 diodes, 2 nets, 2 diodes, 3 nets left
    * - Repair rounds (``5_4_eco`` to ``5_6_eco``)
      - 09:27, 09:51, 10:10
-     - 56 diodes joined again in each, none added; each ends with 0 antenna violations by ``check_antennas``
+     - 56 diodes joined again in each, none added; each ends with 0 antenna violations by ``check_antennas``. Between ``5_4_eco`` and ``5_5_eco`` the diodes that changed nets are those of macro pins on fanout trees that each round's repair builds anew, such as the ``A_BIST_DIN`` pins of ``u_stats_ram_1`` (``fanout16384`` in the first round, ``fanout17415`` in the second)
    * - Last round, first pass (``5_7_eco``)
      - 11:02
      - 4 detours, 10 macro pins and 2 drivers buffered, 3 clock leaves, 119 cells sized up
