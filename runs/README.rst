@@ -568,13 +568,13 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - 
    * - :doc:`r36 <r36_fixed_diodes>`
      - 7e2599f
-     - ``make signoff`` on a clean clone of 0736420 (diodes fixed under the macro input pins before global placement); in the last round's third pass when this row was written; strict antenna check on the clock step's database: no macro gate above 200.33, 6 shapes on three standard-cell nets above 220 (up to 608.84), which the step's ``check_antennas`` also lists
-     - -0.073 (extraction before the last round's third pass)
-     - -0.45
-     - -0.098 at slow (same)
+     - ``make signoff`` on a clean clone of 0736420 (diodes fixed under the macro input pins before global placement); strict antenna check on the final GDS passes (0 above 220, largest 201.02); sign-off FAIL on slack, clocks, rebuilt and record, mutants open under its ``tool:`` row; routing, DRC and LVS clean
+     - -0.109 (sign-off, recovery in capture; setup -0.013)
+     - 
+     - -0.066 (sign-off, fast)
      - 62
-     - 
-     - 
+     - sign-off: routing, DRC (main rules) and LVS clean
+     - 1,305,200 (sign-off)
      - 
    * - :doc:`r37 <r36_fixed_diodes>`
      - 7e2599f

@@ -50,6 +50,25 @@ Timing on the extraction
 
 The extraction before each repair round read a setup WNS near -4 ns at slow (-3.701 ns before the clock step, -3.716, -4.048 and -3.976 before the three repair rounds, -4.080 before the last round's first pass), against -3.041, -3.022, -1.609 and -1.076 ns on r35. The worst path runs from ``u_black.g_lane[3].stored_hg[6]`` to ``g_fusion[3].u_lane.p3_hg[14]``, through ``_147817_`` (``sg13g2_xnor2_1``), which drives 0.387 pF at a slew of 4.93 ns to ``_147819_`` 450 um south in the band. Global placement put ``_147817_`` at (1439.6, 908.4) um, in the channel between the lower and upper offset macros; r35's global placement, without the fixed diodes, put it at (1460.0, 186.3) um beside its load. The repair rounds left the net as it was, and the last round's first pass, which buffers detours and drivers on the extraction, brought the WNS to -0.116 ns before its second pass, with hold at -0.098 ns at slow (a scan input of ``g_fusion[0].u_lane.p6_weight[7]``, whose clock gate's branch is 1.36 ns later than the launching lane's) and -0.028 ns at fast.
 
+Final layout of r36
+-------------------
+
+The last round's third pass lifted the clocks of more than 4,000 registers toward the spread floor, and the extraction after it read setup at -0.110 ns and hold at -0.019 ns at slow and -0.066 ns at fast. The flow reached GDS at 13:09 and the hand-off passed. ``scripts/antenna_strict.py`` on ``build/flow/6_final.gds`` (6 threads, 1,959 s, beside sign-off)::
+
+    ANTENNA-STRICT PASS: 0 items fail, 20 Ant.b items up to 220 stand, largest Ant.b ratio 201.02
+
+The shapes that stand are a standard cell at (257.4, 306.8) um at 201.02 and a gate inside ``u_fifo_ram_3`` at (4020.2, 1365.3) um at 200.33. Sign-off (``make signoff``'s own run, ``-j 8``)::
+
+    SIGNOFF FAIL larch_hdrc (not signed off): 25 passed; failed: slack, clocks, rebuilt, record; open: mutants; not applicable: lock, frozen, levels, faults
+
+- slack: setup -0.0127 ns in ``func`` and ``capture`` at slow (``u_ratio.p6_clear`` to ``u_ratio.hg_low[19]``), hold -0.0193 ns at slow (``g_fusion[0].u_lane.p6_weight[0]`` to ``p7_weight[0]``), -0.0178 ns at typical and -0.0663 ns at fast (``u_regs.ratio_count[11]`` to ``cfg_ratio_count[11]``, 10 endpoints) in ``func``, ``shift`` and ``capture``, recovery -0.109 ns in ``capture`` (``rst_n`` to ``u_ratio.lg_high[7]``);
+- clocks: clock slew 164.33 ps at typical against 150 (``u_ratio.hg_high[19]``, 4 pins) in every mode, port skew 0.615 ns in ``capture`` against 0.5;
+- rebuilt: the committed views are r32's; record: cell area 1.3052e6 um2, power 227.72 mW and wire length 6.5609e6 um against r32's record;
+- mutants: 83.3%, under its ``tool:`` row;
+- routing, antenna, DRC (main rules), LVS, IR, electrical, power, gate-level simulation and the rest pass.
+
+The project's own checks that ``make signoff`` runs after sign-off had not finished when this was written.
+
 Run r37: diodes fixed after global placement
 --------------------------------------------
 

@@ -8,7 +8,7 @@ Larch-HDRC is the dual-gain HDR fusion and raw compression block of a cinema cam
 
 The main branch holds a mended receiver (commit 7e2599f): a frame now ends whenever `pix_fv` is low in any of the four cycles after a line, and a frame start waits until 32 cycles after the last valid cycle. No layout of it is signed off. `make signoff` on a clean clone of commit 1195e2b (run r34, 269 minutes at 8 threads on a replaced build machine) rebuilds the abstract LEF and the Liberty models of the committed views byte for byte, as run r33 did for every database of run r32. Sign-off gives SIGNOFF OPEN on r32, r33 and r34: every check passes in every mode and corner except the mutants bar, which stands under its `tool:` row. Every project check passes except current density on the Metal1 rails, also under a `tool:` row, so `make signoff` ends with an error from that check ([runs/r30_clean_rebuild.rst](runs/r30_clean_rebuild.rst)). Those runs were made by the flow of commit a19d1e6.
 
-The layout of that flow breaks the kit's antenna rule on nets into the SRAMs, which `check_antennas` and sign-off do not see, because the macros' LEF abstracts state only part of their own wire and gate area. Measured on the GDS of a19d1e6 with the macros' own metal and gates, `u_out_fifo.u_fifo_ram_2.u_macro/B_ADDR[7]` reaches 260 on Metal4, and `u_fifo_ram_3`'s `A_BIST_ADDR[7]` 256 and `u_line_ram_0`'s `A_BIST_ADDR[9]` 239 on Metal3, against 200. The flow now fixes an antenna diode under every macro input pin just after global placement and puts one beside every cell input that a macro drives (commit 644527e), and `make antenna-strict` judges the GDS with a stricter copy of the kit's antenna deck. No layout of this flow is finished: its run r37 had reached the repair rounds when this was written. In run r36, `make signoff` on a clean clone of commit 0736420, which fixed the diodes before global placement, no gate inside a macro breaks the strict check on the clock step's routed database (the largest is 200.33, which may stand), and three standard-cell nets fail there (up to 608.84), which that step's own `check_antennas` lists too and the repair round after it mends. The diodes changed r36's global placement, and its extraction before the last round's second pass read setup at -0.116 ns and hold at -0.098 ns at slow; the last round repairs setup only ([runs/r36_fixed_diodes.rst](runs/r36_fixed_diodes.rst)). The committed views, `runs/signoff.csv` and the targets below are still r32's, so sign-off's rebuilt and record checks will fail on a layout of the current flow until its views and figures are committed from its run.
+The layout of that flow breaks the kit's antenna rule on nets into the SRAMs, which `check_antennas` and sign-off do not see, because the macros' LEF abstracts state only part of their own wire and gate area. Measured on the GDS of a19d1e6 with the macros' own metal and gates, `u_out_fifo.u_fifo_ram_2.u_macro/B_ADDR[7]` reaches 260 on Metal4, and `u_fifo_ram_3`'s `A_BIST_ADDR[7]` 256 and `u_line_ram_0`'s `A_BIST_ADDR[9]` 239 on Metal3, against 200. The flow now fixes an antenna diode under every macro input pin just after global placement and puts one beside every cell input that a macro drives (commit 644527e), and `make antenna-strict` judges the GDS with a stricter copy of the kit's antenna deck. No layout of this flow is finished: its run r37 had reached the repair rounds when this was written. Run r36, `make signoff` on a clean clone of commit 0736420, which fixed the diodes before global placement, is the first finished layout with the diodes: `make antenna-strict`'s script passes on its final GDS (0 items above 220, largest ratio 201.02, the largest inside a macro 200.33), but sign-off gives SIGNOFF FAIL on slack (setup -0.013 ns, hold -0.066 ns at fast, recovery -0.109 ns), clocks (clock slew 164 ps at typical, port skew 0.615 ns in capture), rebuilt and record, with routing, DRC, LVS and IR clean. The diodes changed r36's global placement, which put a fusion cell 450 um from its load, and the last round, which repairs setup only, could not recover ([runs/r36_fixed_diodes.rst](runs/r36_fixed_diodes.rst)). The committed views, `runs/signoff.csv` and the targets below are still r32's, so sign-off's rebuilt and record checks will fail on a layout of the current flow until its views and figures are committed from its run.
 
 **Release 1.0**, commit dd631ab with the earlier receiver, is the last signed-off design. Run r24 built it with `make signoff` from a clean clone, and sign-off gives **SIGNOFF PASS** in every mode and corner, with `--release` too ([runs/r24_release.rst](runs/r24_release.rst)). Its receiver has two faults at a frame boundary: a frame whose `pix_fv` rises again within four cycles of its last valid cycle gets no end, and a last line of up to about five valid cycles followed by the next rise takes the next frame's Restart and step.
 
@@ -32,12 +32,12 @@ The table gives run r32's figures, which runs r33 and r34 repeat. Those marked s
 | Current density at 1.25 x peak | <= 70% of the LEF limit | Metal2 to TopMetal1 and every via pass, at most 76% of the bar (VDD Metal5); Metal1 rails 0.415 and 0.328 mA/um against 0.7 (`make rail-current`) | r32 |
 | Slew, load and fanout | Liberty limits | met at every corner (sign-off) | r32 |
 | Routing, DRC and LVS | clean | clean (sign-off); the kit's extra DRC rules, left out of the configuration as at a release, pass in a DRC run of their own | r32 |
-| Antennas with the macros' own metal and gates | ratio <= 200 by the kit's rules (up to 220 may stand) | not met: 260 on Metal4 and two more nets above 220 on a19d1e6's GDS (measured as above); `make antenna-strict` not run on r32. Flow of 0736420, clock step's routed database of r36: no macro gate above 200.33, three standard-cell nets above 220 (up to 608.84); no final GDS of that flow judged | r32, r36 |
+| Antennas with the macros' own metal and gates | ratio <= 200 by the kit's rules (up to 220 may stand) | not met: 260 on Metal4 and two more nets above 220 on a19d1e6's GDS (measured as above); `make antenna-strict` not run on r32. Flow of 0736420, final GDS of r36: met, 0 items above 220, largest 201.02 (200.33 inside a macro); r36 is not signed off | r32, r36 |
 | Power at the peak workload | | 206.4 mW at typical (sign-off; macro access power from typical Liberty energies, an estimate) | r32 |
 
 ## Open
 
-- Antennas at the macros, and a layout of the current flow: no layout of the current flow (commit 644527e) is finished, and no final GDS of a flow with the fixed diodes has been judged by `make antenna-strict`. In run r36 (commit 0736420, diodes fixed before global placement) the macro nets pass the strict check on the clock step's database, and three standard-cell nets fail that the step's own antenna rounds left. r36's global placement, changed by the fixed diodes, put a fusion cell in the channel between the offset macros, 450 um from its load, and the extraction read about -4 ns of setup on that net until the last round buffered it; the last round then started with hold at -0.098 ns at slow, which it does not repair. The current flow fixes the diodes after global placement, which then equals that of the flow without them; its run r37 is not finished ([runs/r36_fixed_diodes.rst](runs/r36_fixed_diodes.rst)).
+- A signed-off layout with the macro diodes: no layout of the current flow (commit 644527e) is finished. Run r36 (commit 0736420, diodes fixed before global placement) passes the strict antenna check on its final GDS and fails sign-off on slack, clocks, rebuilt and record. r36's global placement, changed by the fixed diodes, put a fusion cell in the channel between the offset macros, 450 um from its load, and the extraction read about -4 ns of setup on that net until the last round buffered it; the last round then started with hold at -0.098 ns at slow, which it does not repair. The current flow fixes the diodes after global placement, which then equals that of the flow without them; its run r37 is not finished ([runs/r36_fixed_diodes.rst](runs/r36_fixed_diodes.rst)).
 - Mutants: the bar (85%) is met only when sign-off proves mutant 33 (coder lane 0's clock gate held open, which changes no output) equivalent. Sign-off cuts that proof off at 17 s of CPU time on each of its two models of the mutant, and `patience`, which its help says multiplies every tool's time-out, leaves that limit as it is. Its own proof command proves the first model in 61.5 s once the limit is raised. With the proof cut off, the bar reads 83.3%. It failed in the sign-off of every run from r25c on. Pending row with a `tool:` reason; no own check stands in ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
 - Current density, Metal1 rails in sign-off's current file: 1.024 and 1.038 mA/um against 0.7 on r32, because the IR tool shorts the rail under each cell. Pending row with a `tool:` reason; `make rail-current` stands in and passes at 59% ([runs/r22_rebuild.rst](runs/r22_rebuild.rst), specification, section Floorplan).
 - Fill and density: the GDS has no fill, so the kit's density rules find every metal layer and Activ below their minimum (run r22's layout); fill is left to the chip (integration notes).
