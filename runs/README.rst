@@ -574,7 +574,7 @@ Each row is one run of the flow or of synthesis alone. Timing is at the slow cor
      - -0.066 (sign-off, fast)
      - 62
      - sign-off: routing, DRC (main rules) and LVS clean
-     - 1,305,200 (sign-off)
+     - 1.3052e6 (sign-off)
      - 
    * - :doc:`r37 <r36_fixed_diodes>`
      - 7e2599f
